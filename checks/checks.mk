@@ -1,0 +1,61 @@
+# SCAN, RESET AND PIN CHECKS
+# Included by the Makefile after tools/tools.mk, which defines the simulator command.
+
+.PHONY: scan-shift scan-shift-fault reset-xcheck reset-xcheck-fault pin-compare pin-compare-fault
+
+CHECK_STAGE ?= stitch
+CHECK_NETLIST ?= $(BUILD)/$(CHECK_STAGE)/$(TOP).v
+CHECKS_DIR ?= $(BUILD)/checks
+CHECK_THREADS ?= 4
+
+# Netlists run without their zero-delay specify blocks.
+SIM_CHECK_OPTIONS ?= -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+CHECK_SIM = $(SIM) $(SIM_CHECK_OPTIONS)
+
+# SCAN SHIFT
+scan-shift: $(CHECK_STAGE)
+	checks/scan_shift/scan_shift $(CHECK_NETLIST) --sim "$(CHECK_SIM)" --work $(CHECKS_DIR)/scan_shift
+
+# FOUR-STATE RESET
+reset-xcheck: $(CHECK_STAGE)
+	checks/reset_xcheck/reset_xcheck --rtl $(RTL_LIST) --netlist $(CHECK_NETLIST) --sim "$(CHECK_SIM)" \
+	    --work $(CHECKS_DIR)/reset_xcheck
+
+# PIN POSITIONS
+PIN_STAGE ?= dplace
+
+pin-compare:
+	$(MAKE) OUTLINE=base $(PIN_STAGE)
+	$(MAKE) OUTLINE=narrow $(PIN_STAGE)
+	checks/pin_compare build/base/$(PIN_STAGE)/$(TOP).def build/narrow/$(PIN_STAGE)/$(TOP).def
+
+# DAMAGED COPIES
+# These pass only when the check fails on a copy with a known fault: one chain cut at an SCD pin,
+# one flop held out of shift by its SCE pin, a status flag without its reset, pins moved.
+scan-shift-fault: $(CHECK_STAGE)
+	@mkdir -p $(CHECKS_DIR)
+	@for damage in scd:3 sce:7; do \
+	    kind=$${damage%:*}; chain=$${damage#*:}; \
+	    checks/scan_shift/scan_shift $(CHECK_NETLIST) --sim "$(CHECK_SIM)" --work $(CHECKS_DIR)/scan_shift_$$kind \
+	        --damage $$damage | tee $(CHECKS_DIR)/scan_shift_$$kind.txt \
+	        && { echo "scan-shift-fault: $$damage was not caught"; exit 1; }; \
+	    grep -q "^FAIL chain *$$chain:" $(CHECKS_DIR)/scan_shift_$$kind.txt \
+	        || { echo "scan-shift-fault: $$damage failed for another reason"; exit 1; }; \
+	done
+	@echo "scan-shift-fault: both damaged copies fail as they should"
+
+reset-xcheck-fault:
+	@mkdir -p $(CHECKS_DIR)
+	@checks/reset_xcheck/reset_xcheck --rtl $(RTL_LIST) --netlist none --sim "$(CHECK_SIM)" \
+	    --work $(CHECKS_DIR)/reset_xcheck_fault --drop-reset rtl/ctr_apb_regs.sv:misaligned \
+	    | tee $(CHECKS_DIR)/reset_xcheck_fault.txt \
+	    && { echo "reset-xcheck-fault: the missing reset was not caught"; exit 1; }; \
+	grep -q '^FAIL rtl status_error:' $(CHECKS_DIR)/reset_xcheck_fault.txt \
+	    || { echo "reset-xcheck-fault: failed for another reason"; exit 1; }
+	@echo "reset-xcheck-fault: the copy without the reset fails as it should"
+
+pin-compare-fault:
+	$(MAKE) OUTLINE=base $(PIN_STAGE)
+	$(MAKE) OUTLINE=narrow $(PIN_STAGE)
+	checks/pin_compare_fault build/base/$(PIN_STAGE)/$(TOP).def build/narrow/$(PIN_STAGE)/$(TOP).def \
+	    $(CHECKS_DIR)/pin_compare_fault
