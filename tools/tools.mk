@@ -1,0 +1,25 @@
+# Synthesis, layout, simulation and equivalence commands.
+# Thread counts are pinned so that runs repeat exactly.
+
+THREADS := 8
+
+SYNTH  = gatesyn
+PNR    = laypnr -threads $(THREADS) -no_init -no_splash -exit
+SIM    = poppy sim
+EQUIV  = eqcheck
+
+# Pictures are drawn by OpenROAD from the DEF, since it cannot read the layout tool's database.
+VIEW   = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit
+
+SYNTH_SCRIPT = tools/synth.tcl
+
+# Versions go into the stage hashes, so a new tool reruns the stages.
+SYNTH_VERSION := $(shell gatesyn --version 2>&1 | head -1)
+PNR_VERSION := $(shell laypnr --version 2>&1 | head -1)
+
+
+# The project's own netlist simulations run without the cells' zero-delay specify blocks.
+SIM_CHECK_OPTIONS = -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+
+# Equivalence of a layout netlist with the RTL, functional mode.
+EQUIV_RUN = tools/eqcheck/run
