@@ -8,8 +8,6 @@ CHECK_NETLIST ?= $(BUILD)/$(CHECK_STAGE)/$(TOP).v
 CHECKS_DIR ?= $(BUILD)/checks
 CHECK_THREADS ?= 4
 
-# Netlists run without their zero-delay specify blocks.
-SIM_CHECK_OPTIONS ?= -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
 CHECK_SIM = $(SIM) $(SIM_CHECK_OPTIONS)
 
 # SCAN SHIFT

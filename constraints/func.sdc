@@ -57,19 +57,19 @@ set_max_delay 7.1286 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
 # SCAN
+# The functional mode has no scan budget. The first flop of each chain keeps a setup check on its
+# scan data pin whatever scan_en holds, so scan_in gets the lane inputs' budget on its own clock
+# and is timed, not cut.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
-set_input_delay {*}$core_outside -max 10.0 $core_scan_inputs
+set_input_delay {*}$core_outside -max 2.85 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 10.0 $core_scan_outputs
-set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
 set_input_delay {*}$apb_outside -max 10.0 [get_ports {scan_in[11]}]
 set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[11]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set_output_delay {*}$core_outside -max 10.0 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
 set_output_delay {*}$apb_outside -max 10.0 [get_ports {scan_out[11]}]
 set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[11]}]
-# The chain inputs only carry data while shifting, which the shift mode times with the budgets
-# above. scan_en is held at 0 here, so the first flop of each chain never takes them.
-set_false_path -from [get_ports {scan_in[*]}]
 # The chain outputs only carry data while shifting, which the shift mode times, so the functional
 # mode leaves them out.
 set_false_path -to [get_ports {scan_out[*]}]

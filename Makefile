@@ -1,0 +1,127 @@
+OUTLINE ?= base
+TOP := akialoa_ctr
+BUILD := build/$(OUTLINE)
+BASE := build/base
+
+CHECK_THREADS ?= 4
+
+include tools/tools.mk
+include checks/checks.mk
+
+RTL_LIST ?= rtl/files.f
+SDC_FUNC ?= constraints/func.sdc
+OUTLINE_TCL := flow/outline_$(OUTLINE).tcl
+RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_LIST))
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scanswap grid place stitch dplace place-ci ci cts route eco final signoff clean FORCE
+
+export TOP THREADS OUTLINE_TCL
+export SDC := $(SDC_FUNC)
+
+all: dplace
+
+# STAMPS
+# A stage runs again when the hash of its inputs changes, not their dates. The stamp is rewritten
+# only when the hash differs, and the stage's outputs depend on the stamp alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# Run a stage, keep its log and add its run time to the table of the outline.
+define run_stage
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	$(1) 2>&1 | tee $(@D)/log > /dev/null || { tail -20 $(@D)/log; exit 1; }; \
+	echo "$(notdir $(@D)) $$(( $$(date +%s) - start )) s" >> $(BUILD)/times.txt
+endef
+
+LAYOUT_FILES := flow/settings.tcl $(OUTLINE_TCL) tools/tools.mk
+STAGE_FILES := flow/open.tcl $(LAYOUT_FILES) $(SDC_FUNC)
+
+# SYNTHESIS
+# Both outlines use the netlist that the base outline stitched.
+ifeq ($(OUTLINE),base)
+$(BUILD)/synth/inputs.hash: FORCE
+	$(call stamp,$(RTL_LIST) $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk,$(SYNTH_VERSION))
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.hash
+	$(call run_stage,env SYNTH_DIR=$(@D) RTL_LIST=$(RTL_LIST) $(SYNTH) $(SYNTH_SCRIPT))
+
+synth: $(BUILD)/synth/$(TOP).v
+NETLIST_IN := $(BUILD)/synth/$(TOP).v
+KEEP_CHAINS := 0
+else
+$(BASE)/stitch/$(TOP).v: FORCE
+	$(MAKE) OUTLINE=base stitch
+
+synth: $(BASE)/stitch/$(TOP).v
+NETLIST_IN := $(BASE)/stitch/$(TOP).v
+KEEP_CHAINS := 1
+endif
+
+# FLOORPLAN
+$(BUILD)/floorplan/inputs.hash: FORCE | $(NETLIST_IN)
+	$(call stamp,$(NETLIST_IN) flow/floorplan.tcl $(LAYOUT_FILES),$(PNR_VERSION))
+
+$(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.hash
+	$(call run_stage,env NETLIST_IN=$(NETLIST_IN) STAGE_DIR=$(@D) $(PNR) flow/floorplan.tcl)
+
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+
+# LAYOUT STAGES
+# Each one reads the previous stage's database. The scan flops are swapped before the grid is
+# built, since cell swaps after it have crashed OpenROAD on this kit.
+define layout_stage
+$(BUILD)/$(1)/inputs.hash: FORCE | $(BUILD)/$(2)/$(TOP).odb
+	$$(call stamp,$(BUILD)/$(2)/inputs.hash flow/$(1).tcl $(3) $(STAGE_FILES),$(PNR_VERSION) $(4))
+
+$(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.hash
+	$$(call run_stage,env DB_IN=$(BUILD)/$(2)/$(TOP).odb STAGE_DIR=$$(@D) $(4) $(PNR) flow/$(1).tcl)
+
+$(1): $(BUILD)/$(1)/$(TOP).odb
+endef
+
+$(eval $(call layout_stage,scanswap,floorplan,,))
+$(eval $(call layout_stage,grid,scanswap,,))
+$(eval $(call layout_stage,place,grid,flow/checks.tcl,))
+$(eval $(call layout_stage,stitch,place,flow/checks.tcl,KEEP_CHAINS=$(KEEP_CHAINS)))
+$(eval $(call layout_stage,dplace,stitch,flow/checks.tcl flow/picture.tcl,))
+
+# The picture is drawn by the open tool from the DEF.
+$(BUILD)/dplace/layout.png: $(BUILD)/dplace/$(TOP).odb
+	env DEF_IN=$(BUILD)/dplace/$(TOP).def IMAGE=$@ $(VIEW) flow/picture.tcl > $(@D)/picture.log 2>&1
+
+dplace: $(BUILD)/dplace/layout.png
+
+# CI
+# The continuous-integration path: synthesis to global placement, with the chains stitched and
+# the constraint, macro and supply checks of both placement stages.
+place-ci: stitch
+
+# Every step runs, also after a failure, and prints one STEP line for .ci/run to count.
+CI_NETLIST := $(BASE)/stitch/$(TOP)
+ci:
+	@failed=0; \
+	step() { name=$$1; shift; if "$$@"; then echo "STEP PASS $$name"; else echo "STEP FAIL $$name"; failed=1; fi; }; \
+	step function signoff run signoff/akialoa_ctr.toml --only lock,design,bench -j $(CHECK_THREADS) --out build/signoff/ci-function; \
+	step place $(MAKE) OUTLINE=base place-ci; \
+	step equivalence env THREADS=$(CHECK_THREADS) $(EQUIV_RUN) $(CI_NETLIST).v $(BASE)/equiv $(BASE)/synth/stages; \
+	step early signoff run signoff/akialoa_ctr.toml --early $(CI_NETLIST).def -j $(CHECK_THREADS) --out build/signoff/ci-early; \
+	step floorplan checks/floorplan_check --def $(CI_NETLIST).def --settings flow/settings.tcl \
+	    --outline-settings flow/outline_base.tcl --narrow-settings flow/outline_narrow.tcl --outline base \
+	    --netlist $(CI_NETLIST).v; \
+	step scan-shift $(MAKE) OUTLINE=base scan-shift; \
+	step reset-xcheck $(MAKE) OUTLINE=base reset-xcheck; \
+	exit $$failed
+
+# LATER STAGES
+cts route eco final signoff:
+	@echo "$@: not part of the flow yet" >&2; exit 1
+
+clean:
+	rm -rf $(BUILD)

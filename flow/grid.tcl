@@ -1,0 +1,61 @@
+source flow/open.tcl
+
+set block [ord::get_db_block]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# STRAP PITCH
+# We expect about 0.11 W (0.09 A at 1.2 V): some 60 mW of logic and up to 5.8 mW for each SRAM
+# access. The block is fed over its TopMetal1 straps, so the drop is in what lies below them.
+# A Metal1 rail (0.44 um, 0.31 ohm/um) carries at most 0.1 uA/um, and halfway between straps
+# of its net 150 um apart it drops 0.1 uA/um * 0.31 ohm/um * (150 um)^2 / 8, about 0.1 mV.
+# An SRAM write (4.9 mA over 784 um) on a 3 um Metal5 strap (0.034 ohm/um) fed every 150 um
+# drops about 0.6 mV. Both are far inside the 36 mV limit, so the pitch is set by the signal
+# tracks that each via stack costs: 4 um straps every 75 um take about 5% of Metal2 to Metal4.
+
+# CORE GRID
+# TopMetal1 straps run north-south and are the block's supply pins. The rails reach them through
+# via stacks. Metal5 straps stay on the SRAM rows: pdngen cannot end core straps below the SRAM
+# block (PDN-0179), and the drop above needs none in the logic band.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 150.0 -offset 30.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# SRAM GRID
+# The SRAM pins VDD!, VDDARRAY! and VSS! run north-south on Metal4. Three pairs of Metal5 straps
+# every 20 um cross each SRAM, so that in either orientation one VDD strap lies over VDDARRAY!
+# and two over VDD!. Metal5 is the only signal layer across the SRAMs, so no more are drawn.
+define_pdn_grid -name sram -macro -cells $sram_cell -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 3.0 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+
+# KEEP-OUT
+# The straps above Metal4 may cross the keep-out, but no other shape and no via may enter it.
+lassign [lmap value $keepout { expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])} }] x1 y1 x2 y2
+set intruders {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} continue
+            if {![$box isVia] && [[$box getTechLayer] getName] in {Metal5 TopMetal1}} continue
+            lappend intruders [list [$net getName] [expr {[$box isVia] ? "via" : [[$box getTechLayer] getName]}] \
+                                   [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+if {[llength $intruders]} { error "grid shapes in the keep-out: [lrange $intruders 0 9]" }
+
+# SAVE
+write_db $::env(STAGE_DIR)/$::env(TOP).odb
+write_def $::env(STAGE_DIR)/$::env(TOP).def

@@ -1,0 +1,48 @@
+# KIT
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# The LEFs are the flow platform's, which sign-off reads the layout with.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set sram_cell RM_IHPSG13_1P_64x64_c2_bm_bist
+set sram_lef $platform/lef/$sram_cell.lef
+set slow_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib]
+set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# CELLS
+set site CoreSite
+set tie_cells {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
+set dont_use {sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold
+              sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set max_fanout 8
+
+# LAYERS
+set signal_layers Metal2-Metal5
+set pin_layer_side Metal3
+set pin_layer_edge Metal4
+set blocked_layers {Metal1 Metal2 Metal3 Metal4}
+
+# FLOORPLAN
+# The core starts on the site and track grids (21 sites and 27 tracks of 0.42 um in).
+set core_margin_x 10.08
+set core_margin_y 11.34
+set row_height 3.78
+set sram_width 784.48
+set sram_height 64.36
+set sram_channel 50.0
+set sram_pair_gap 15.04
+set sram_column_gap 150.0
+set east_strip 340.0
+set sram_halo 2.0
+set keepout {0 0 540 385}
+set keepout_margin 2.0
+
+# SCAN
+# Chains 0 to 10 take the core_clk flops and chain 11 the apb_clk ones. The first stage of a
+# synchroniser is named after the wrappers' register.
+set scan_chains {core_clk 11 apb_clk 1}
+set sync_first_stage {*stage_first*}
+set scan_band 20.0
