@@ -15,6 +15,7 @@ module ctr_accum_bank (
 
   ctr_clock_gate word_gate (
     .clock      (clock),
+    .reset_n    (reset_n),
     .enable     (complete),
     .scan_en    (scan_en),
     .gated_clock(word_clock)

@@ -249,6 +249,7 @@ module ctr_apb_regs #(
 
   ctr_clock_gate overruns_gate (
     .clock      (core_clk),
+    .reset_n    (core_reset_n),
     .enable     (overrun_event | clear_overrun),
     .scan_en    (scan_en),
     .gated_clock(overruns_clock)
@@ -256,6 +257,7 @@ module ctr_apb_regs #(
 
   ctr_clock_gate frames_gate (
     .clock      (core_clk),
+    .reset_n    (core_reset_n),
     .enable     (handover_event),
     .scan_en    (scan_en),
     .gated_clock(frames_clock)
@@ -292,6 +294,7 @@ module ctr_apb_regs #(
 
     ctr_clock_gate drop_gate (
       .clock      (core_clk),
+      .reset_n    (core_reset_n),
       .enable     ((drop != 5'd0) | clear_conflict),
       .scan_en    (scan_en),
       .gated_clock(drop_clock)

@@ -15,6 +15,7 @@ module ctr_lane_out (
 
   ctr_clock_gate buffer_gate (
     .clock      (clock),
+    .reset_n    (reset_n),
     .enable     (load | out_valid),
     .scan_en    (scan_en),
     .gated_clock(buffer_clock)

@@ -137,6 +137,7 @@ module ctr_readout (
 
   ctr_clock_gate crossing_gate (
     .clock      (clock),
+    .reset_n    (reset_n),
     .enable     (crossing_capture),
     .scan_en    (scan_en),
     .gated_clock(crossing_clock)

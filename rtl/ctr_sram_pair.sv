@@ -43,6 +43,7 @@ module ctr_sram_pair (
 
   ctr_clock_gate read_gate (
     .clock      (clock),
+    .reset_n    (reset_n),
     .enable     (read_capture),
     .scan_en    (scan_en),
     .gated_clock(read_clock)

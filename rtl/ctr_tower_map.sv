@@ -30,6 +30,7 @@ module ctr_tower_map #(
 
     ctr_clock_gate gate (
       .clock      (clock),
+      .reset_n    (reset_n),
       .enable     (write && (index == 6'(entry))),
       .scan_en    (scan_en),
       .gated_clock(entry_clock)
