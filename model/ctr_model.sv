@@ -1,4 +1,3 @@
-// Reference model of the tower summing block, stepped once per core_clk tick.
 package ctr_model_pkg;
 
   localparam int SPLIT_CAPABLE = 8;
@@ -36,6 +35,7 @@ package ctr_model_pkg;
 
   typedef struct packed {
     longint start;
+    int lane;
     int crossing;
     bit counted;
     int unsigned energy;
@@ -122,7 +122,7 @@ package ctr_model_pkg;
 
     // PORT TIMING
     write_t writes[$];
-    send_t sends[OUT_LANES][$];
+    send_t sends[$];                     // in order of start
     bit status_write;
     bit status_frame;
     bit running;
@@ -178,8 +178,7 @@ package ctr_model_pkg;
       accepted_any = 0;
       last_accepted = 0;
       writes.delete();
-      foreach (sends[k])
-        sends[k].delete();
+      sends.delete();
       status_write = 0;
       status_frame = 0;
       running = 0;
@@ -397,12 +396,13 @@ package ctr_model_pkg;
           for (int k = 0; k < OUT_LANES; k++) begin
             send_t send;
             send.start = tick + 4 + 21 * q + k;
+            send.lane = k;
             send.crossing = 6 * q + k;
             send.counted = frame_counted[6 * q + k];
             send.energy = frame_energy[6 * q + k];
             for (int t = 0; t < TOWERS; t++)
               send.towers[8 * t +: 8] = compress(frame_words[6 * q + k][16 * t +: 16]);
-            sends[k].push_back(send);
+            sends.push_back(send);
           end
       end else begin
         overrun = 1;
@@ -413,16 +413,23 @@ package ctr_model_pkg;
     endfunction
 
     // EXPECTED OUTPUTS AFTER AN EDGE
+    function int lane_send(int k, longint tick);
+      while (sends.size() != 0 && sends[0].start + 15 < tick)
+        void'(sends.pop_front());
+      foreach (sends[s])
+        if (sends[s].lane == k && sends[s].start <= tick && sends[s].start + 15 >= tick)
+          return s;
+        else if (sends[s].start > tick)
+          break;
+      return -1;
+    endfunction
+
     function void lane_output(int k, longint tick, output bit valid, output bit [15:0] data);
-      while (sends[k].size() != 0 && sends[k][0].start + 15 < tick)
-        void'(sends[k].pop_front());
-      valid = 0;
+      int s = lane_send(k, tick);
+      valid = s >= 0;
       data = 0;
-      if (sends[k].size() != 0 && sends[k][0].start <= tick) begin
-        int cycle = tick - sends[k][0].start;
-        valid = 1;
-        data = sends[k][0].towers[16 * cycle +: 16];
-      end
+      if (valid)
+        data = sends[s].towers[16 * (tick - sends[s].start) +: 16];
     endfunction
 
     function bit irq_level();
@@ -463,13 +470,11 @@ package ctr_model_pkg;
       foreach (writes[w])
         if (writes[w] != other.writes[w])
           return 0;
-      foreach (sends[k]) begin
-        if (sends[k].size() != other.sends[k].size())
+      if (sends.size() != other.sends.size())
+        return 0;
+      foreach (sends[s])
+        if (sends[s] != other.sends[s])
           return 0;
-        foreach (sends[k][s])
-          if (sends[k][s] != other.sends[k][s])
-            return 0;
-      end
       return 1;
     endfunction
 
