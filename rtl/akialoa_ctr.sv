@@ -246,7 +246,7 @@ module akialoa_ctr #(
       .clock        (core_clk),
       .reset_n      (core_reset_n),
       .scan_en      (scan_en),
-      .parity       (parity),
+      .handover     (handover),
       .write_enable (write_enable),
       .write_address(write_address),
       .write_word   (write_word),

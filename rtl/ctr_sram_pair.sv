@@ -3,7 +3,7 @@ module ctr_sram_pair (
   input  logic        clock,
   input  logic        reset_n,
   input  logic        scan_en,
-  input  logic        parity,            // SRAM being written
+  input  logic        handover,          // crossing 17 written, parity toggles
   input  logic        write_enable,
   input  logic [4:0]  write_address,
   input  logic [63:0] write_word,
@@ -14,6 +14,19 @@ module ctr_sram_pair (
 );
 
   logic [63:0] read_data [2];
+
+  // PARITY
+  // Each pair keeps its own copy of the frame parity, so that no single net spans the die to
+  // the address and enable logic of all sixteen SRAMs. It toggles with the readout's register.
+  logic parity;                           // SRAM being written
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      parity <= 1'b0;
+    end else begin
+      parity <= parity ^ handover;
+    end
+  end
 
   // SRAMS
   for (genvar side = 0; side < 2; side++) begin : srams
@@ -38,7 +51,8 @@ module ctr_sram_pair (
 
   // READ REGISTER
   // The pair select uses the live parity, which cannot change between a read and its
-  // capture because accepted hand-overs are at least 58 cycles apart.
+  // capture: the last read of a frame is captured 49 cycles after its hand-over, and the next
+  // hand-over needs at least 54 data cycles.
   logic read_clock;
 
   ctr_clock_gate read_gate (
