@@ -6,7 +6,7 @@ Ports
 =====
 
 The top module is ``akialoa_ctr`` with one parameter, ``SPLIT_CAPABLE`` (integer,
-4 to 8, default 8). Every port is active high unless its name ends in ``_n``.
+4 to 8, default 4). Every port is active high unless its name ends in ``_n``.
 Every input is registered next to its pin before any logic (the lanes in S1,
 the APB inputs by the APB state machine), and every output except ``scan_out``
 comes straight from a flip-flop. Core-domain inputs are sampled and outputs

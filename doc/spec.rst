@@ -15,7 +15,8 @@ time-multiplexed output lanes to the serializer.
 The block is one flat hardened level, ``akialoa_ctr``, in IHP SG13G2. It runs on
 ``core_clk`` at 140.28 MHz (3.5 times the 40.08 MHz bunch clock) and has an APB4
 completer on its own 50 MHz ``apb_clk``, asynchronous to the core. There is no
-back-pressure. It contains about 32,000 placed cells (estimate) and sixteen
+back-pressure. It contains about 50,000 placed cells before the clock tree
+(measured, see Planned size) and sixteen
 RM_IHPSG13_1P_64x64_c2_bm_bist SRAMs, and is delivered in two outlines with one
 netlist: ``base`` for the engineering run and ``narrow`` for production.
 
@@ -90,7 +91,8 @@ Map and split
 Map entry i (0 to 47) belongs to trigger cell i. Every entry has a 5-bit
 PRIMARY tower. An entry is split-capable when its cell is in slot 0 of a lane
 l < N, that is i = 16d + 2l with l < N, where N is the parameter
-``SPLIT_CAPABLE`` (legal range 4 to 8, default 8). Only split-capable entries
+``SPLIT_CAPABLE`` (legal range 4 to 8, set to 4 from the first synthesis and
+placement, see Planned size). Only split-capable entries
 have a 5-bit SECOND tower and a 2-bit SPLIT code. On every other entry those
 fields do not exist and read 0. At most N contributions per cycle are
 secondaries, and N sets most of the crossbar's size.
@@ -206,8 +208,8 @@ Contributions and crossbar
 A trigger cell is present when its lane valid agrees with a counted data cycle.
 Every present cell gives a primary contribution to its PRIMARY tower, whatever
 its energy, zero included. A present cell with s = 0, l < N and a SPLIT code
-other than 0 also gives a secondary contribution to its SECOND tower. With
-N = 8 there are up to 24 contributions per cycle.
+other than 0 also gives a secondary contribution to its SECOND tower. There are
+up to 16 + N contributions per cycle, 20 with N = 4, against the 24 add ports.
 
 The contributions are ordered for the port grant:
 
@@ -430,8 +432,9 @@ Scan
 
 The block has full scan in 12 chains. Chains 0 to 10 are in the core domain and
 chain 11 in the APB domain. Every chain stays within one domain, the core chains
-are balanced, and no chain ends on the first stage of a synchroniser. About
-6,600 flip-flops are expected (estimate). All scan ports are on the south edge.
+are balanced, and no chain ends on the first stage of a synchroniser. The
+synthesized netlist has 6,237 flip-flops with N = 4 (run r01), of which 73 are in
+the APB domain. All scan ports are on the south edge.
 
 In ``scan_mode`` the reset synchronisers pass the reset pins through, so the
 resets are controlled from the pins. In the ``shift`` mode only ``scan_mode`` is
@@ -658,10 +661,37 @@ layout (estimate). Layout adds more, because the kit's fanout limit of 8 binds
 the clock, ``scan_en`` and reset trees and the crossbar's broadcast, and the SRAM
 inputs need hold cells. Tie-offs share tie cells up to the fanout limit.
 
-The planned size is about 32,000 placed cells. The first synthesis and the first
-placement count the cells, and ``SPLIT_CAPABLE`` is then set within 4 to 8 to come
-nearest that figure. If the design is still off, the planned size is corrected
-to the measured figure. Nothing is added or removed to reach a count.
+The requirement planned about 32,000 placed cells. The first synthesis and the
+first placement counted the cells (run records r01 and r02):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - N = 8
+     - N = 4
+   * - synthesized cells
+     - 49,342
+     - 45,446
+   * - flip-flops
+     - 6,433
+     - 6,237
+   * - placed cells before the clock tree
+     - 55,119
+     - 49,522
+
+``SPLIT_CAPABLE`` is set to 4, which comes nearest the planned figure. Throughput
+is unchanged, because a conflict-free map still gives every bank at most three
+of the 20 contributions of a cycle. The design is still well above 32,000 cells,
+so the planned size is corrected to the measured figure of about 50,000 placed
+cells before the clock tree. Nothing was added or removed to reach a count. Most
+of the difference from the unit estimates lies in the six 256-bit lane buffers
+with their load and shift selects, the 24-to-1 energy selects of the crossbar
+and about 5,000 buffers for the fanout limit of 8.
+
+Note that the locked sign-off limits state a planned size of 64,000 cells, twice
+the requirement's figure. The sign-off's size check is therefore looser than the
+requirement, and the project's own figure above is the one we hold to.
 
 Figures measured by the testbench
 =================================

@@ -1,6 +1,6 @@
 package ctr_model_pkg;
 
-  localparam int SPLIT_CAPABLE = 8;
+  localparam int SPLIT_CAPABLE = 4;
   localparam int LANES = 8;
   localparam int CELLS = 48;
   localparam int TOWERS = 32;

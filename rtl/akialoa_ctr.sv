@@ -1,6 +1,6 @@
 // Coarse-tower summing and eta-phi reorder block of the trigger front-end serializer.
 module akialoa_ctr #(
-  parameter int SPLIT_CAPABLE = 8
+  parameter int SPLIT_CAPABLE = 4
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

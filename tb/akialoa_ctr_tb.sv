@@ -73,7 +73,7 @@ module akialoa_ctr_tb;
 
   // FAILURE AND WATCHDOG
   string test_name = "workload";
-  longint watchdog_ns = 200000;
+  longint watchdog_ns = 400000;
   longint trace_from = -1;
   longint trace_to = -1;
 
@@ -768,8 +768,10 @@ module akialoa_ctr_tb;
     wait_core(40);
 
     // drop counters saturate
+    // The flood map sends every contribution to bank 5, which drops 13 + SPLIT_CAPABLE of them
+    // in each of the six data cycles of a pair.
     load_map("tests/cases/map_flood.hex");
-    push_pairs(536, ENERGY_ZERO);
+    push_pairs(65535 / (6 * (13 + SPLIT_CAPABLE)) + 16, ENERGY_ZERO);
     wait_quiet();
     check_all_registers();
     read_register(REG_DROP45, value);
@@ -1022,7 +1024,7 @@ module akialoa_ctr_tb;
     bit [11:0] unmapped[] = '{12'h024, 12'h028, 12'h0FC, 12'h1C0, 12'h1C4, 12'h200, 12'h800, 12'hFFC};
 
     check_register(REG_PARAM);
-    if (hypotheses[0].read_register(REG_PARAM) != 8)
+    if (hypotheses[0].read_register(REG_PARAM) != 4)
       fail("PARAM");
 
     // unmapped addresses, reads and writes, with and without a gap between them
@@ -1066,22 +1068,23 @@ module akialoa_ctr_tb;
   endtask
 
   // CROSSBAR UNDER LOAD
-  // Each map sends every contribution to one of a few banks, so the grant sees
-  // requests at every position and count.
+  // Each map sends half of the contributions to one of a few banks and the rest
+  // anywhere, so the grant sees requests at every position and count.
   task automatic run_crossbar();
-    int rounds = 20;
+    int rounds = 30;
     void'($value$plusargs("rounds=%d", rounds));
     exact_phase = 1;
     for (int round = 0; round < rounds; round++) begin
       int banks = 1 + round % 4;
+      bit spread = round % 5 == 4;
       int hot[4];
       foreach (hot[b])
         hot[b] = $urandom_range(0, 7);
       for (int i = 0; i < CELLS; i++) begin
         int eta = $urandom_range(0, 3);
         int second_eta = $urandom_range(0, 3);
-        int bank = hot[$urandom_range(0, banks - 1)];
-        int second_bank = hot[$urandom_range(0, banks - 1)];
+        int bank = (spread || $urandom_range(0, 1)) ? $urandom_range(0, 7) : hot[$urandom_range(0, banks - 1)];
+        int second_bank = (spread || $urandom_range(0, 1)) ? $urandom_range(0, 7) : hot[$urandom_range(0, banks - 1)];
         bit [31:0] entry = {14'd0, 2'($urandom), 3'd0, 2'(second_eta), 3'((second_bank - second_eta) & 7),
                             3'd0, 2'(eta), 3'((bank - eta) & 7)};
         write_register(REG_MAP + 12'(4 * i), entry, 4'hF, i != CELLS - 1);

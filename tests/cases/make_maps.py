@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 
 CELLS = 48
-SPLIT_CAPABLE = 8
+SPLIT_CAPABLE = 4
 
 
 def entry(primary, second=0, split=0):
@@ -66,7 +66,7 @@ write("map_conflict.hex", [conflict(c, l, s) for c, l, s in cells()])
 
 
 def flood(cycle, lane, slot):
-    # every contribution names bank 5, so 21 are dropped in each data cycle
+    # every contribution names bank 5, so 13 + SPLIT_CAPABLE are dropped in each data cycle
     k = 2 * lane + slot
     primary = tower(5, k % 4)
     if slot == 0 and lane < SPLIT_CAPABLE:

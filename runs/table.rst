@@ -1,0 +1,15 @@
+Runs
+====
+
+One row per run that decided something. Setup is the worst slack in func mode at
+slow_1p08V_125C and hold the worst at fast_1p32V_m40C where it was timed. Overflow is the global
+router's, DRC the detailed router's count, and area the standard-cell area without fill.
+
+.. csv-table::
+   :header: Run, Commit, Stage reached, WNS (ns), TNS (ns), Hold (ns), Overflow, DRC, Area (um2), Record
+   :widths: 5, 8, 22, 7, 7, 7, 8, 6, 9, 21
+
+   r01, ce48cd2, "synthesis, N = 8 and 4", n/a, n/a, n/a, n/a, n/a, "719,695", r01_trial_synthesis.rst
+   r02a, ce48cd2, "placement, base, N = 8", +0.53, 0, not timed, not run, n/a, "846,020", r02_first_placement.rst
+   r02b, ce48cd2, "placement, narrow, N = 8", +0.77, 0, not timed, not run, n/a, "861,468", r02_first_placement.rst
+   r02c, ce48cd2, "placement, base, N = 4", +0.58, 0, not timed, not run, n/a, "784,082", r02_first_placement.rst
