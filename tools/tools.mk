@@ -8,6 +8,11 @@ PNR    = laypnr -threads $(THREADS) -no_init -no_splash -exit
 SIM    = poppy sim
 EQUIV  = eqcheck
 
+# Hooks that the layout scripts source where the layout tool has a command of its own.
+REPORT_HOOK := tools/hooks/failing_paths.tcl
+export REPORT_HOOK
+PNR_HOOKS := $(REPORT_HOOK)
+
 # Pictures are drawn by OpenROAD from the DEF, since it cannot read the layout tool's database.
 VIEW   = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit
 
