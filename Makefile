@@ -10,13 +10,14 @@ include checks/checks.mk
 
 RTL_LIST ?= rtl/files.f
 SDC_FUNC ?= constraints/func.sdc
+SDC_SHIFT ?= constraints/shift.sdc
 OUTLINE_TCL := flow/outline_$(OUTLINE).tcl
 RTL_FILES = $(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_LIST))
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan scanswap grid place stitch dplace place-ci ci cts route eco final signoff clean FORCE
+.PHONY: all synth floorplan scanswap grid place stitch dplace place-ci ci cts groute droute route eco final views signoff clean FORCE
 
 export TOP THREADS OUTLINE_TCL
 export SDC := $(SDC_FUNC)
@@ -90,13 +91,86 @@ $(eval $(call layout_stage,scanswap,floorplan,,))
 $(eval $(call layout_stage,grid,scanswap,,))
 $(eval $(call layout_stage,place,grid,flow/checks.tcl,))
 $(eval $(call layout_stage,stitch,place,flow/checks.tcl,KEEP_CHAINS=$(KEEP_CHAINS)))
-$(eval $(call layout_stage,dplace,stitch,flow/checks.tcl flow/picture.tcl,))
+$(eval $(call layout_stage,dplace,stitch,flow/checks.tcl flow/utilisation.tcl flow/picture.tcl,))
+
+# From the clock tree on, both modes are timed at the slow and the fast corner.
+TIMED_FILES := $(SDC_SHIFT) flow/clock_procs.tcl flow/reports.tcl flow/utilisation.tcl flow/checks.tcl $(PNR_HOOKS)
+$(eval $(call layout_stage,cts,dplace,$(TIMED_FILES),SDC_SHIFT=$(SDC_SHIFT)))
+$(eval $(call layout_stage,groute,cts,$(TIMED_FILES),SDC_SHIFT=$(SDC_SHIFT)))
+$(eval $(call layout_stage,droute,groute,$(TIMED_FILES),SDC_SHIFT=$(SDC_SHIFT)))
+$(eval $(call layout_stage,eco,droute,$(TIMED_FILES),SDC_SHIFT=$(SDC_SHIFT)))
 
 # The picture is drawn by the open tool from the DEF.
 $(BUILD)/dplace/layout.png: $(BUILD)/dplace/$(TOP).odb
 	env DEF_IN=$(BUILD)/dplace/$(TOP).def IMAGE=$@ $(VIEW) flow/picture.tcl > $(@D)/picture.log 2>&1
 
 dplace: $(BUILD)/dplace/layout.png
+
+route: droute
+
+# FINAL
+# The ECO stage's database is handed off as it is: checked, merged with the cells' and SRAMs'
+# layouts into one GDS, and drawn.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_CELL := RM_IHPSG13_1P_64x64_c2_bm_bist
+GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM_CELL).lef
+GDS_CELLS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_DIR)/sg13g2_sram/gds/$(SRAM_CELL).gds
+KLAYOUT := klayout -zz
+
+$(eval $(call layout_stage,final,eco,flow/checks.tcl,))
+
+$(BUILD)/final/$(TOP).gds: $(BUILD)/final/$(TOP).odb flow/gds.py
+	$(KLAYOUT) -r flow/gds.py -rd def_file=$(BUILD)/final/$(TOP).def -rd gds_file=$@ \
+	    -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lef_files="$(GDS_LEFS)" -rd cell_gds="$(GDS_CELLS)" > $(@D)/gds.log 2>&1 \
+	    || { tail -5 $(@D)/gds.log; rm -f $@; exit 1; }
+
+$(BUILD)/final/layout.png: $(BUILD)/final/$(TOP).odb flow/picture.tcl
+	env DEF_IN=$(BUILD)/final/$(TOP).def IMAGE=$@ IMAGE_WIDTH=600 $(VIEW) flow/picture.tcl > $(@D)/picture.log 2>&1
+
+final: $(BUILD)/final/$(TOP).gds $(BUILD)/final/layout.png
+
+# VIEWS
+# Netlist, abstract and constraints by mode from one session, then parasitics and a timing model
+# for each corner from a session of its own.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+MODEL_SDC := $(VIEWS)/model.sdc
+
+$(MODEL_SDC): $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/$(TOP).lef: $(BUILD)/final/$(TOP).odb flow/views.tcl $(SDC_SHIFT)
+	@mkdir -p $(@D)
+	env DB_IN=$< VIEWS_DIR=$(@D) VIEW_CORNER=common SDC_SHIFT=$(SDC_SHIFT) $(PNR) flow/views.tcl > $(@D)/common.log 2>&1 \
+	    || { tail -5 $(@D)/common.log; rm -f $@; exit 1; }
+
+$(VIEWS)/$(TOP)_%.lib: $(BUILD)/final/$(TOP).odb flow/views.tcl $(MODEL_SDC)
+	env DB_IN=$< VIEWS_DIR=$(@D) VIEW_CORNER=$* MODEL_SDC=$(MODEL_SDC) $(PNR) flow/views.tcl > $(@D)/$*.log 2>&1 \
+	    || { tail -5 $(@D)/$*.log; rm -f $@; exit 1; }
+
+views: $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+
+# SIGN-OFF
+# Every stage is rebuilt where its inputs changed by content, so the tree equals one built from a
+# clean checkout ('make clean signoff' builds it so). The sign-off command and the project's own
+# checks then all run, also after a failure, and the target fails if any did.
+SIGNOFF_CONFIG ?= signoff/akialoa_ctr.toml
+SIGNOFF_JOBS ?= 8
+
+signoff:
+	$(MAKE) OUTLINE=base final views
+	@failed=0; \
+	step() { name=$$1; shift; if "$$@"; then echo "STEP PASS $$name"; else echo "STEP FAIL $$name"; failed=1; fi; }; \
+	step signoff signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); \
+	step scan-shift $(MAKE) OUTLINE=base scan-shift CHECK_STAGE=final; \
+	step reset-xcheck $(MAKE) OUTLINE=base reset-xcheck CHECK_STAGE=final; \
+	step floorplan checks/floorplan_check --def $(BASE)/final/$(TOP).def --settings flow/settings.tcl \
+	    --outline-settings flow/outline_base.tcl --narrow-settings flow/outline_narrow.tcl --outline base \
+	    --netlist $(BASE)/final/$(TOP).v; \
+	exit $$failed
 
 # CI
 # The continuous-integration path: synthesis to global placement, with the chains stitched and
@@ -118,10 +192,6 @@ ci:
 	step scan-shift $(MAKE) OUTLINE=base scan-shift; \
 	step reset-xcheck $(MAKE) OUTLINE=base reset-xcheck; \
 	exit $$failed
-
-# LATER STAGES
-cts route eco final signoff:
-	@echo "$@: not part of the flow yet" >&2; exit 1
 
 clean:
 	rm -rf $(BUILD)

@@ -43,3 +43,15 @@ set_input_delay {*}$apb_outside -min 0.0 $apb_inputs
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq_conflict scan_out[11]}]
 set_output_delay {*}$apb_outside -max 10.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
+
+# CLOCK CROSSINGS
+# No chain crosses between the two clocks, and the functional crossings end in the request,
+# acknowledge and interrupt synchronisers or in held registers that they qualify. One shift
+# period bounds them, so the tester's two clocks need no fixed phase.
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# Hold is cut on the same crossing, because the synchronisers take any arrival.
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# The core-to-APB direction is bounded the same way, for the same reason.
+set_max_delay 20.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# Hold is cut on the same crossing, because the synchronisers take any arrival.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

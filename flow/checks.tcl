@@ -23,6 +23,18 @@ if {$::open_scan_inputs} {
     }
     set setup [join $kept "\n"]
 }
+# Input ports that nothing reads (reserved lane bits, unused address and data bits) have no
+# endpoint to constrain, and are left out.
+set kept {}
+foreach line [split $setup "\n"] {
+    if {[regexp {^\s+(\S+)$} $line -> name] && [set port [$block findBTerm $name]] ne "NULL"
+        && [llength [[$port getNet] getITerms]] == 0} continue
+    lappend kept $line
+}
+if {[llength [lsearch -all -regexp $kept {^\s+\S}]] == 0} {
+    set kept [lsearch -all -inline -not -regexp $kept {unconstrained endpoints}]
+}
+set setup [join $kept "\n"]
 if {[string trim $setup] ne ""} { lappend failures "check_setup:\n$setup" }
 
 

@@ -8,6 +8,18 @@ file mkdir $reports
 estimate_parasitics -placement
 repair_design -case_ports
 
+# PORT BUFFERS
+# Every port that switches gets a buffer of its own next to its pin, so the outside sees one
+# known load and driver.
+buffer_ports -inputs -outputs
+
+# buffer_ports leaves out the inputs under case analysis. Of those, scan_en switches in the shift
+# mode, so it gets its buffer here.
+set pin_box [[[ord::get_db_block] findBTerm scan_en] getBBox]
+set tech_units [[ord::get_db_tech] getDbUnitsPerMicron]
+insert_buffer -buffer_cell sg13g2_buf_4 -net scan_en -buffer_name scan_en_input -net_name scan_en_buffered \
+    -location [list [expr {[$pin_box xCenter] / double($tech_units)}] [expr {$core_margin_y + 2.0}]]
+
 # LEGALISE
 detailed_placement
 improve_placement
@@ -28,35 +40,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_design_area > $reports/area.rpt
 check_routability -report_file $reports/congestion.rpt > $reports/congestion_summary.rpt
 
-# UTILISATION
-# Standard cells without fill and decap, plus the SRAMs, over the core less the keep-out, and over
-# the whole core as sign-off counts it.
-set block [ord::get_db_block]
-set cell_area 0.0
-set sram_area 0.0
-set cells 0
-set buffers 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-    if {[$master isBlock]} { set sram_area [expr {$sram_area + $area}]; continue }
-    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match sg13g2_decap* [$master getName]]} continue
-    set cell_area [expr {$cell_area + $area}]
-    incr cells
-    if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} { incr buffers }
-}
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * [$core dy] / 1e6}]
-lassign $keepout x1 y1 x2 y2
-set keepout_area [expr {(min($x2, [$core xMax] / 1e3) - max($x1, [$core xMin] / 1e3)) * (min($y2, [$core yMax] / 1e3) - max($y1, [$core yMin] / 1e3))}]
-set text [format "standard cells %d (%d buffers), %.0f um2\nSRAMs %.0f um2\ncore %.0f um2, keep-out in the core %.0f um2\nutilisation without the keep-out %.2f %%\nutilisation over the core %.2f %%\n" \
-    $cells $buffers $cell_area $sram_area $core_area $keepout_area \
-    [expr {100 * ($cell_area + $sram_area) / ($core_area - $keepout_area)}] \
-    [expr {100 * ($cell_area + $sram_area) / $core_area}]]
-set file [open $reports/utilisation.rpt w]
-puts -nonewline $file $text
-close $file
-puts -nonewline $text
+source flow/utilisation.tcl
 
 # SAVE
 write_db $::env(STAGE_DIR)/$::env(TOP).odb

@@ -242,11 +242,13 @@ foreach {master port} $tie_cells {
         foreach pin $pins {
             set x [expr {[[$pin getInst] isPlaced] ? [[$pin getBBox] xCenter] : 0}]
             set placed [[$pin getInst] isPlaced]
-            if {$group eq "" || [llength [$group getITerms]] > $max_fanout
+            # A group holds the pins of one SRAM or pins of unplaced cells, never both.
+            if {$group eq "" || [llength [$group getITerms]] > $max_fanout || $placed != $group_placed
                 || ($placed && ([$pin getInst] ne $group_inst || abs($x - $group_x) > [dbu 30.0]))} {
                 set group [add_tie $master $port ""]
                 set group_inst [$pin getInst]
                 set group_x $x
+                set group_placed $placed
             }
             $pin connect $group
         }

@@ -22,12 +22,31 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # TopMetal1 straps run north-south and are the block's supply pins. The rails reach them through
-# via stacks. Metal5 straps stay on the SRAM rows: pdngen cannot end core straps below the SRAM
-# block (PDN-0179), and the drop above needs none in the logic band.
+# via stacks.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 150.0 -offset 30.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# LOGIC BAND STRAPS
+# Metal5 straps run west-east over the logic band every 40 rows, VDD and VSS 19 rows apart,
+# from the first row above the keep-out to below the SRAM block. Each is 1 um wide and lies
+# midway between two followpins. A strap over a rail, or close beside one, leaves that rail
+# without its via stack to TopMetal1, which pdngen reports as a channel it cannot repair
+# (PDN-0179). A Metal1 to Metal5 connection along a rail would instead stack vias over its whole
+# length and close Metal2 to Metal4 across the die.
+set sram_bottom [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    expr {[[$inst getBBox] yMin] / double([[ord::get_db_tech] getDbUnitsPerMicron])}
+}]]
+set band_pitch [expr {40 * $row_height}]
+set band_spacing [expr {19 * $row_height - 1.0}]
+set first_row [expr {int(ceil(([lindex $keepout 3] + $keepout_margin - $core_margin_y) / $row_height)) + 1}]
+set band_offset [expr {($first_row + 0.5) * $row_height}]
+set band_straps [expr {int(($sram_bottom - $sram_halo - $core_margin_y - $band_offset - $band_spacing - 1.0) / $band_pitch) + 1}]
+add_pdn_stripe -grid core -layer Metal5 -width 1.0 -pitch $band_pitch -spacing $band_spacing \
+    -offset $band_offset -starts_with POWER -number_of_straps $band_straps
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID
 # The SRAM pins VDD!, VDDARRAY! and VSS! run north-south on Metal4. Three pairs of Metal5 straps

@@ -9,6 +9,12 @@ set sram_lef $platform/lef/$sram_cell.lef
 set slow_libs [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${sram_cell}_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/${sram_cell}_fast_1p32V_m55C.lib]
+set typical_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit/sg13g2_sram/lib/${sram_cell}_typ_1p20V_25C.lib]
 set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # CELLS
@@ -39,6 +45,14 @@ set east_strip 340.0
 set sram_halo 2.0
 set keepout {0 0 540 385}
 set keepout_margin 2.0
+
+# TIMING REPAIR
+# Behind the clock tree hold is repaired with a margin, and on the routed database setup too,
+# because sign-off reads the slow corner with 12% more wire capacitance than the flow's nominal
+# extraction and the fast corner with 12% less. The setup margin covers the longest wires, such
+# as the SRAM parity select that crosses the die.
+set hold_margin 0.05
+set setup_margin 0.3
 
 # SCAN
 # Chains 0 to 10 take the core_clk flops and chain 11 the apb_clk ones. The first stage of a

@@ -7,6 +7,14 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# SCAN PORTS IN FUNC
+# The functional mode has no scan budget of the specification. scan_in keeps the lane inputs'
+# budget there, because the first flop of each chain keeps a setup check on its scan data pin.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 2.85]
+
 # RESETS
 [[crossing]]
 scheme = "reset"

@@ -1,0 +1,162 @@
+source flow/open.tcl
+source flow/clock_procs.tcl
+set reports $::env(STAGE_DIR)/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# CLOCK TREES
+# The kit's fanout limit of 8 binds the leaves too. The skew bound keeps the tree builder from
+# spending skew on data paths, since the port budgets count from the mean arrival.
+clock_tree_synthesis -sink_clustering_size $max_fanout -sink_clustering_max_diameter 60 -max_skew 0.15
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+
+# SRAM CLOCKS
+# The tree gives every SRAM a leaf buffer of its own, balanced with the flip-flops. That leaf is
+# then hung higher up the SRAM's own branch, on the net that brings the SRAM clock pin about
+# 0.5 ns ahead of the mean flip-flop arrival. The early clock gives the DOUT path that time and
+# adds it to the hold margin of DIN and BM, which need up to 1.05 ns at the slow corner.
+set target_offset 0.5
+set leaf_cell sg13g2_buf_8
+set srams [lsort -dictionary [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_cell} continue
+    set inst
+}]]
+
+proc branch {iterm} {
+    set nets {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        lappend nets $net
+        set driver [driver_pin $net]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $nets
+}
+
+# The leaf moves next to the driver of its new net and is sized up, so the flip-flops behind that
+# net see one more input pin and the long wire lies on the SRAM's own net. A tap needs room for
+# that pin under the fanout limit, a driver of size 4 or more, and must lie within 550 um of the
+# SRAM clock pin.
+proc tap_allowed {net driver clock_pin} {
+    if {[llength [$net getITerms]] > $::max_fanout} { return 0 }
+    if {[regexp {_(1|2)$} [[[$driver getInst] getMaster] getName]]} { return 0 }
+    lassign [[$driver getInst] getLocation] x1 y1
+    set box [$clock_pin getBBox]
+    return [expr {[microns [expr {abs($x1 - [$box xCenter]) + abs($y1 - [$box yCenter])}]] <= 550.0}]
+}
+
+estimate_parasitics -placement
+lassign [register_latencies core_clk func_slow] count flop_latency low high
+puts [format "core_clk tree: %d flip-flops from %.3f to %.3f ns, mean %.3f ns" $count $low $high $flop_latency]
+
+set leaves {}
+foreach sram $srams {
+    set leaf [[driver_pin [[$sram findITerm A_CLK] getNet]] getInst]
+    if {[dict exists $leaves $leaf]} continue
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] ne "A_CLK"} {
+            error "the leaf buffer [$leaf getName] of [$sram getName] drives other pins too"
+        }
+    }
+    dict set leaves $leaf [list $sram [branch [$leaf findITerm A]]]
+}
+
+# Each round measures every SRAM clock, keeps the best hanging seen so far and moves the leaf to
+# the tap predicted best. The wire that a move adds changes the leaf's own delay, so the
+# rounds can swing, and the best hanging measured is restored at the end.
+proc hanging {leaf} {
+    list [[$leaf findITerm A] getNet] [$leaf getLocation] [[$leaf getMaster] getName]
+}
+
+proc hang {leaf net location master} {
+    set input [$leaf findITerm A]
+    if {$net ne [$input getNet]} {
+        $input disconnect
+        $input connect $net
+    }
+    $leaf setLocation {*}$location
+    $leaf setPlacementStatus PLACED
+    if {[[$leaf getMaster] getName] ne $master} { $leaf swapMaster [[ord::get_db] findMaster $master] }
+}
+
+set kept {}
+for {set round 0} {$round < 4} {incr round} {
+    dict for {leaf item} $leaves {
+        lassign $item sram nets
+        set clock_pin [pin_name [$sram findITerm A_CLK]]
+        set offset [expr {$flop_latency - [clock_arrival $clock_pin func_slow]}]
+        set error [expr {abs($offset - $target_offset)}]
+        if {![dict exists $kept $leaf] || $error < [lindex [dict get $kept $leaf] 0]} {
+            dict set kept $leaf [list $error {*}[hanging $leaf]]
+        }
+        if {$round == 3} continue
+        set input [$leaf findITerm A]
+        set delay [expr {[clock_arrival $clock_pin func_slow] - [clock_arrival [pin_name $input] func_slow]}]
+        set best ""
+        foreach net $nets {
+            set driver [driver_pin $net]
+            if {$driver eq ""} continue
+            if {$net ne [$input getNet] && ![tap_allowed $net $driver [$sram findITerm A_CLK]]} continue
+            set error [expr {abs($flop_latency - $target_offset - $delay - [clock_arrival [pin_name $driver] func_slow])}]
+            if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net $driver] }
+        }
+        lassign $best error net driver
+        puts [format "%s: %.3f ns ahead, leaf %s from %s" [$sram getName] $offset [$leaf getName] [$net getName]]
+        if {$net ne [$input getNet]} { hang $leaf $net [[$driver getInst] getLocation] $leaf_cell }
+    }
+    estimate_parasitics -placement
+}
+dict for {leaf item} $kept { hang $leaf {*}[lrange $item 1 end] }
+estimate_parasitics -placement
+
+# The size of each moved leaf is then chosen for the offset nearest the target.
+dict for {leaf item} $leaves {
+    if {[[$leaf getMaster] getName] ne $leaf_cell} continue
+    set clock_pin [pin_name [[lindex $item 0] findITerm A_CLK]]
+    set best ""
+    foreach size {2 4 8 16} {
+        $leaf swapMaster [[ord::get_db] findMaster sg13g2_buf_$size]
+        estimate_parasitics -placement
+        set error [expr {abs($flop_latency - $target_offset - [clock_arrival $clock_pin func_slow])}]
+        if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $size] }
+    }
+    $leaf swapMaster [[ord::get_db] findMaster sg13g2_buf_[lindex $best 1]]
+}
+foreach leaf [dict keys $leaves] { $leaf setDoNotTouch 1 }
+detailed_placement
+
+lassign [register_latencies core_clk func_slow] count mean low high
+puts [format "core_clk with the SRAM taps: %d flip-flops from %.3f to %.3f ns, mean %.3f ns" $count $low $high $mean]
+
+# CONSTRAINTS BEHIND THE TREE
+# Port budgets now count from the mean arrival of the tree.
+read_constraints
+set_propagated_clock [all_clocks]
+
+# SRAM HOLD MARGIN
+sram_hold_margin
+
+# SCAN ENABLE AND RESETS
+# scan_en is free in the shift mode, so its tree is built and timed there, with the resets'.
+estimate_parasitics -placement
+repair_design
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+source flow/reports.tcl
+
+# SAVE
+write_db $::env(STAGE_DIR)/$::env(TOP).odb
+write_def $::env(STAGE_DIR)/$::env(TOP).def
+write_verilog $::env(STAGE_DIR)/$::env(TOP).v
+
+set cells_legal 1
+source flow/checks.tcl

@@ -1,0 +1,47 @@
+set ::clock_tree_built 1
+source flow/open.tcl
+source flow/clock_procs.tcl
+set reports $::env(STAGE_DIR)/reports
+file mkdir $reports
+sram_hold_margin
+
+# LAYER ADJUSTMENTS
+# Metal2 is kept light because the cells' pins crowd it, and Metal3 carries the west and east
+# lanes. Metal5 is the only signal layer across the SRAM block and shares it with the straps.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.35
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -ratio_margin 20
+check_antennas -report_file $reports/antennas.rpt
+
+# TIMING
+# Repair at this stage is slow, so it runs only where the global routes broke a check.
+estimate_parasitics -global_routing
+set failing [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0}]
+if {$failing} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0.02
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+    estimate_parasitics -global_routing
+}
+global_connect
+
+# REPORTS
+source flow/reports.tcl
+
+# SAVE
+write_db $::env(STAGE_DIR)/$::env(TOP).odb
+write_def $::env(STAGE_DIR)/$::env(TOP).def
+write_verilog $::env(STAGE_DIR)/$::env(TOP).v
+
+set cells_legal 1
+source flow/checks.tcl
