@@ -881,13 +881,21 @@ module akialoa_ctr_tb;
 
   // RESETS
   task automatic pulse_reset(bit core, bit apb, real length = 80.0);
+    longint ticks;
     if (trace_from >= 0)
       $display("reset core %b apb %b at %0.1f ns, tick %0d", core, apb, $realtime, edge_count);
     if (core)
       core_rst_n = 0;
     if (apb)
       apb_rst_n = 0;
-    #(length);
+
+    // the core reset clears the core's outputs at once, without a clock edge
+    ticks = edge_count;
+    #0.5;
+    if (core && edge_count == ticks && (status_running || status_error || status_frame ||
+                                        status_write || out_valid != 0))
+      fail("core outputs not cleared at once by the core reset");
+    #(length - 0.5);
     if (core)
       core_rst_n = 1;
     if (apb)
