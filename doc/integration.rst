@@ -26,9 +26,9 @@ corner as it is.
 Outline and pins
 ================
 
-The base outline is about 2,400 x 1,720 um and the narrow one about
-2,400 x 1,510 um. Both are first estimates. The base outline is fixed at RTL
-freeze from the measured area, and the narrow one follows from it.
+The base outline is 2,460 x 1,758 um and the narrow one 2,460 x 1,548 um. The
+base outline was fixed at RTL freeze from the measured routed area, and the
+narrow one gives up a 210 um strip on the north edge.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,6 @@
 =========================
 Akialoa-CTR specification
 =========================
-
 Design
 ======
 
@@ -32,6 +31,9 @@ The data path has five parts:
   compresses every tower to an 8-bit float.
 
 Ports and registers are specified in the interface document.
+
+The RTL is frozen. A later RTL change needs a reason from a report, a review or
+a failing test, and goes in with that reason.
 
 Input cadence
 -------------
@@ -400,7 +402,11 @@ strobes, direction and read data, which no reset clears. In ``scan_mode`` every
 reset synchroniser passes its pin straight through.
 
 The core reset clears the pipeline, the counters, the framing and frame state
-(parity 0), the map, the registers and the status outputs. The APB reset clears
+(parity 0), the map, the registers and the status outputs. It acts as soon as
+``core_rst_n`` falls, without a clock edge, so ``status_*`` and ``out_valid`` are
+0 within the clear's own delay. The clock gates are held open while their
+domain's reset is asserted, so that every gated flip-flop also sees clock edges
+during the reset. The APB reset clears
 only the APB side, which is its state machine, the request, the acknowledge
 synchroniser and ``irq_conflict``. The APB side also sees the core reset
 through a reset synchroniser clocked by ``apb_clk`` with ``core_rst_n`` on its
@@ -496,23 +502,23 @@ Floorplan
 Sizes
 -----
 
-The sizes below are first estimates. The base outline is fixed at RTL freeze
-from the measured area.
+The base outline was fixed at RTL freeze from the routed area of the first
+full pass (run r03), with ``SPLIT_CAPABLE`` = 4:
 
-- Each SRAM is 784.48 x 64.36 um, so the sixteen take 0.81 mm2.
-- The standard cells are estimated at 0.80 mm2 after the clock tree and repair,
-  so cells and SRAMs take 1.608 mm2.
-- The keep-out is about 540 x 385 um (0.208 mm2).
-- At 41% utilization (defined below) and about 1.4:1, the base outline is about
-  2,400 x 1,720 um (estimate).
-- At about 47%, the narrow outline is about 2,400 x 1,510 um (estimate), 210 um
-  shorter.
+- Each SRAM is 784.48 x 64.36 um, so the sixteen take 0.808 mm2.
+- The standard cells took 0.847 mm2 after the clock tree, repair and routing,
+  so cells and SRAMs take 1.655 mm2.
+- The keep-out is 540 x 385 um (0.208 mm2, 4.8% of the base outline).
+- At 41% utilization (defined below) this needs 4.04 mm2 of core outside the
+  keep-out. At about 1.4:1 the base outline is 2,460 x 1,758 um.
+- The narrow outline keeps the width and gives up a 210 um strip on the north
+  edge, so it is 2,460 x 1,548 um, about 47%.
 
 Utilization is the area of the standard cells (without fill and decap) plus the
 macros, divided by the core area minus the keep-out. It is measured on the
 routed database by our own script. We state this definition for the chip team
 and report the figure over the whole core beside it, which is about 2 points
-lower (38.9% for the base estimate against 41.0%).
+lower.
 
 SRAM block
 ----------

@@ -1,3 +1,3 @@
-# The north strip given up to the readout buffer, 210 um deep.
-set die_width 2400.0
-set die_height 1510.0
+# The north strip given up to the readout buffer, 210 um deep, for about 47%.
+set die_width 2460.0
+set die_height 1548.0
