@@ -182,7 +182,7 @@ CI_NETLIST := $(BASE)/stitch/$(TOP)
 ci:
 	@failed=0; \
 	step() { name=$$1; shift; if "$$@"; then echo "STEP PASS $$name"; else echo "STEP FAIL $$name"; failed=1; fi; }; \
-	step function signoff run signoff/akialoa_ctr.toml --only lock,design,bench -j $(CHECK_THREADS) --out build/signoff/ci-function; \
+	step function signoff run signoff/akialoa_ctr.toml --only lock,design,bench,coverage,mutants -j $(CHECK_THREADS) --out build/signoff/ci-function; \
 	step place $(MAKE) OUTLINE=base place-ci; \
 	step equivalence env THREADS=$(CHECK_THREADS) $(EQUIV_RUN) $(CI_NETLIST).v $(BASE)/equiv $(BASE)/synth/stages; \
 	step early signoff run signoff/akialoa_ctr.toml --early $(CI_NETLIST).def -j $(CHECK_THREADS) --out build/signoff/ci-early; \

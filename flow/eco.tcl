@@ -6,14 +6,36 @@ file mkdir $reports
 sram_hold_margin
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
+# LIMIT MARGINS
+# The flow's extraction is nominal, and sign-off reads the slow corner with 1.12 times its
+# capacitance, so the routed database keeps 12% of every capacitance limit and 10% of every slew
+# limit in hand.
+set cap_margin 12
+set slew_margin 10
+
+# Worst value over limit of one kind of check, from the report's worst line.
+proc limit_ratio {kind} {
+    with_output_to_variable text { report_check_types -$kind -digits 5 }
+    foreach line [split $text "\n"] {
+        if {[regexp {^\S+\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} $line -> limit value] && $limit > 0} {
+            return [expr {$value / $limit}]
+        }
+    }
+    error "no $kind check in the report"
+}
+
 # FAILURES ON THE ROUTED DATABASE
 proc failures {} {
     set setup [sta::worst_slack_cmd max]
     set hold [sta::worst_slack_cmd min]
     with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
     set limit_lines [llength [regexp -all -inline -line {VIOLATED} $limits]]
-    puts [format "setup %.3f ns, hold %.3f ns, limit violations %d" [expr {$setup * 1e9}] [expr {$hold * 1e9}] $limit_lines]
-    return [expr {$setup < $::setup_margin * 1e-9 || $hold < $::hold_margin * 1e-9 || $limit_lines > 0}]
+    set cap_ratio [limit_ratio max_capacitance]
+    set slew_ratio [limit_ratio max_slew]
+    puts [format "setup %.3f ns, hold %.3f ns, limit violations %d, worst capacitance %.3f and slew %.3f of their limits" \
+        [expr {$setup * 1e9}] [expr {$hold * 1e9}] $limit_lines $cap_ratio $slew_ratio]
+    return [expr {$setup < $::setup_margin * 1e-9 || $hold < $::hold_margin * 1e-9 || $limit_lines > 0 ||
+                  $cap_ratio > 1.0 - $::cap_margin / 100.0 || $slew_ratio > 1.0 - $::slew_margin / 100.0}]
 }
 
 # The database is saved before every extraction, which drops the router's patches.
@@ -43,7 +65,7 @@ while {$failing && $round < 2} {
         $inst setPlacementStatus LOCKED
         dict set kept $inst [$inst getMaster]
     }
-    repair_design
+    repair_design -cap_margin $cap_margin -slew_margin $slew_margin
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     dict for {inst master} $kept {
