@@ -170,6 +170,7 @@ signoff:
 	step floorplan checks/floorplan_check --def $(BASE)/final/$(TOP).def --settings flow/settings.tcl \
 	    --outline-settings flow/outline_base.tcl --narrow-settings flow/outline_narrow.tcl --outline base \
 	    --netlist $(BASE)/final/$(TOP).v; \
+	step pin-compare $(MAKE) pin-compare PIN_STAGE=final; \
 	exit $$failed
 
 # CI
