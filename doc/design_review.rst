@@ -2,24 +2,24 @@
 Akialoa-CTR design review
 =========================
 
-The plan was reviewed against the requirements before design work, by reviewers
-who had no part in it. They worked concrete cases through it and reported only
-faults that they could show. The plan was then fixed. The table keeps one row
-per finding.
+The plan was reviewed against the requirements before design work. Every
+finding came with a concrete failing case, and the plan was fixed for each. A
+second reading of the plan added R12. The table keeps one row per finding.
 
-The covering tests are being brought up. The table records which test or run
-covers which case and claims no result. Bench runs are named by their run in
-the testbench, and flow runs by the step that shows the case.
+Bench runs are named by their run in the testbench (``+test=NAME``), and flow
+runs by the step or run record that shows the case. The last column gives the
+result as of the sign-off run r04.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 33 8 34 20
+   :widths: 5 30 7 30 14 14
 
    * - id
      - failing case
      - severity
      - fix or reason for none
      - covered by
+     - result
    * - R1
      - Counting started at the enable, which may land on any of the seven
        cycles of a pair, so crossings joined one bunch crossing to the next and
@@ -30,6 +30,7 @@ the testbench, and flow runs by the step that shows the case.
        the first data cycle after an idle cycle, and a misplaced idle sets the
        framing error.
      - framing
+     - passes, 14 enables over the 7 phases and a skewed lane
    * - R2
      - A disable and enable during a readout restarted the parity, so the new
        frame was written into the SRAM being read, in the cycles of its reads.
@@ -37,6 +38,7 @@ the testbench, and flow runs by the step that shows the case.
      - Only the core reset restarts the parity, and a partial frame is written
        over in its own SRAM.
      - reenable
+     - passes, six disable and enable pairs at r = 5 to 50
    * - R3
      - An APB reset with the request in the core's first synchroniser stage
        cleared the held address and data, so the core wrote 0 to address 0.
@@ -44,6 +46,7 @@ the testbench, and flow runs by the step that shows the case.
      - No reset clears the held address, write data, strobes, direction or
        read data. The interface gives the outcome of each reset.
      - resets
+     - passes, each reset alone and both, at every apb_clk offset of a transfer
    * - R4
      - ``scan_en`` was held in both modes, so its net to every SE pin and
        clock-gate test enable was never timed and shift paths got no hold
@@ -52,6 +55,7 @@ the testbench, and flow runs by the step that shows the case.
      - In ``shift`` only ``scan_mode`` is held, and ``scan_en`` is timed with the
        10 ns budget and left free in the flow.
      - shift-mode timing in sign-off, scan shift simulation
+     - shift setup and hold met at every corner (r04); scan shift simulation passes through all 12 chains
    * - R5
      - A crossing that lost a small cell compressed to the same 8-bit value, so
        the throughput figure still counted 48.
@@ -59,6 +63,7 @@ the testbench, and flow runs by the step that shows the case.
      - The counted phase keeps every tower sum below 32, which the output
        float carries exactly. A random full-range phase follows for power.
      - workload
+     - passes, FIGURE trigger_cells_per_crossing 48
    * - R6
      - The units add up to more than 32,000 cells even at four split-capable
        lanes, before the cells that layout adds.
@@ -67,6 +72,7 @@ the testbench, and flow runs by the step that shows the case.
        placement, and the planned size is corrected to the measured figure if
        still off. Nothing is added or removed to reach a count.
      - first placement run (runs/)
+     - r01, r02: N set to 4, planned size corrected to about 50,000 placed cells
    * - R7
      - The utilization was not defined, and 1.608 mm2 in 2,400 x 1,720 um is
        41.0% without the keep-out but 38.9% over the whole core.
@@ -74,6 +80,7 @@ the testbench, and flow runs by the step that shows the case.
      - The specification defines utilization without the keep-out and reports
        the whole-core figure beside it.
      - floorplan check in CI
+     - 41.10% without the keep-out, 39.17% over the core (r04)
    * - R8
      - A placement blockage alone left rows in the keep-out, so Metal1
        followpins and via stacks filled it.
@@ -81,6 +88,7 @@ the testbench, and flow runs by the step that shows the case.
      - Rows are cut in the keep-out before the grid is built, and the check
        reads wires and vias as well as cells.
      - floorplan check in CI
+     - no cell, row, wire or via in the keep-out (r04); checks/floorplan_fault shows the check failing on a grid built across it
    * - R9
      - Dropping a frame while a lane buffer was busy dropped every frame at the
        nominal 63-cycle hand-over.
@@ -88,6 +96,7 @@ the testbench, and flow runs by the step that shows the case.
      - A frame is dropped only when it is handed over less than 58 cycles after
        the last accepted one.
      - overrun
+     - passes at 57 (dropped), 58 and 63 cycles
    * - R10
      - A map write applied in the core at an edge that no port shows, so a
        testbench could not predict which crossing used the new entry.
@@ -95,6 +104,7 @@ the testbench, and flow runs by the step that shows the case.
      - The interface gives the window in port terms, old before ``apb_psel``
        rises, new after ``apb_pready`` rises, either in between.
      - mapwin
+     - passes, 10 map writes and CTRL writes in traffic
    * - R11
      - All read words and the east column's write words, about 830 wires, ran
        down the east strip while the column gap carried 5.
@@ -102,6 +112,7 @@ the testbench, and flow runs by the step that shows the case.
      - The gap is 150 um and carries the west column's read words, and the east
        strip is at least 340 um wide.
      - first placement run (runs/)
+     - r02, r03: hot spot at the east column's lowest channel mouth, detailed routing clean
    * - R12
      - A dropout of a whole crossing pair shifts the lane assignment without
        setting the framing error.
@@ -109,6 +120,7 @@ the testbench, and flow runs by the step that shows the case.
      - Exactly one idle cycle must follow each sixth data cycle. A second
        consecutive idle or a missing idle sets the framing error.
      - framing
+     - passes, a dropout of one pair and a missing idle
 
 The review also recomputed the number formats, split conservation, sum widths,
 bank skew and port count, crossbar priority, write latency, ping-pong

@@ -125,13 +125,14 @@ on the south edge. There are 12 chains. Chains 0 to 10 are clocked by
 with ``scan_mode`` held at 1. ``scan_en`` is a timed input with a 10 ns budget in
 that mode, and it also drives the test enable of every clock gate. In
 ``scan_mode`` the resets come straight from their pins. Chain lengths are
-reported with the stitched netlist and are not measured yet.
+561, 561, 560, 562, 561, 561, 561, 561, 561, 561 and 562 flip-flops for chains 0 to 10
+and 73 for chain 11 in the routed base netlist (run r04).
 
 Outline change
 ==============
 
 The narrow outline gives the DAQ readout buffer to the north a full-width strip
-of about 210 um from our north edge (estimate, fixed with the base outline).
+of 210 um from our north edge.
 
 - The west, east and south pins keep their exact coordinates and layers.
 - The keep-out stays at its corner.
@@ -142,10 +143,11 @@ of about 210 um from our north edge (estimate, fixed with the base outline).
 Both outlines deliver the full set of views. A pin comparison between them is
 run by the project and shows whether any west, east or south pin moved.
 
-Figures still to be measured
-============================
+Measured figures
+================
 
-The cell count (about 32,000 planned), the outlines, the utilization in both
-definitions, the static drop, the chain lengths and every timing and congestion
-figure are estimates until the first placement and the routed runs. The
-measured figures will be recorded with the runs.
+The routed base outline holds 54,991 cells, 41.10% of the core less the keep-out (39.17% over
+the whole core). Its static drop at the workload's 39.97 mW is 0.195% (2.34 mV) from the
+TopMetal1 pins, well inside the block's 18 mV share. Setup slack is +0.669 ns in func at the slow
+corner and hold slack +0.065 ns at the fast corner (run r04). The narrow outline routes at
+47.43% (run r05) and is not signed off yet. The run records give the rest.

@@ -599,14 +599,15 @@ The static drop limit is 3% per rail, 36 mV at 1.2 V. In a hierarchy the drops
 of the levels add, so this limit is divided between the chip and the block. We
 size the block's grid for at most half of it, 18 mV from the TopMetal1 pins
 with the workload's activity, and leave the other half to the chip's grid. The
-strap pitch follows from that share and the measured power, and is set at the
-first power analysis (estimate until then).
+drop below the straps is small at this power, so the strap pitch is set by the
+signal tracks that each via stack costs: 4 um TopMetal1 straps every 150 um. The
+base outline measured 0.195% (2.34 mV) at the workload's 39.97 mW (run r04).
 
 Narrow outline
 ==============
 
 The narrow outline is built by the same scripts with a die 210 um shorter,
-which brings utilization to about 47% (estimate). The rules are:
+which brings utilization to 47.43% (run r05). The rules are:
 
 - the west, east and south pins keep their exact coordinates and layers,
 - the keep-out stays at its corner,
