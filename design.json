@@ -66,7 +66,7 @@
       "+test=overrun",
       "+test=mapwin",
       "+test=apb",
-      "+test=crossbar",
+      "+test=crossbar +rounds=10 +watchdog_ns=2000000",
       "+test=crossbar +seed=5"
     ]
   },

@@ -1078,10 +1078,75 @@ module akialoa_ctr_tb;
   // CROSSBAR UNDER LOAD
   // Each map sends half of the contributions to one of a few banks and the rest
   // anywhere, so the grant sees requests at every position and count.
+  // PREFIX PATTERNS
+  // One bank gets a cluster of requests, then an empty window, then a probe request, so that
+  // every stage of its request count is seen saturating with nothing above it. Contributions
+  // that the pattern does not name go to the other seven banks or, for secondaries, are off.
+  bit [31:0] pattern_map[CELLS];
+  bit pattern_map_known[CELLS];
+
+  task automatic map_pattern(int cycle, int bank, int first, int size, int probe);
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        int index = 2 * lane + slot;
+        int primary_bank = (index >= first && index < first + size) || index == probe ? bank : (bank + 1 + index % 7) % 8;
+        int second = 16 + lane;
+        bit secondary_on = slot == 0 && lane < SPLIT_CAPABLE && ((second >= first && second < first + size) || second == probe);
+        int eta = index % 4;
+        int second_eta = lane % 4;
+        bit [31:0] entry = {14'd0, secondary_on ? 2'd2 : 2'd0, 3'd0, 2'(second_eta), 3'((bank - second_eta) & 7),
+                            3'd0, 2'(eta), 3'((primary_bank - eta) & 7)};
+        // only entries that change are written, to keep the run short
+        if (!pattern_map_known[16 * cycle + index] || pattern_map[16 * cycle + index] != entry)
+          write_register(REG_MAP + 12'(4 * (16 * cycle + index)), entry);
+        pattern_map[16 * cycle + index] = entry;
+        pattern_map_known[16 * cycle + index] = 1;
+      end
+    end
+  endtask
+
+  task automatic run_prefix_patterns();
+    int firsts[$];
+    int sizes[$];
+    int probes[$];
+    int contributions = 16 + SPLIT_CAPABLE;
+    // probes right after the cluster and one window further on
+    for (int size = 2; size <= 3; size++) begin
+      for (int first = 0; first + size < contributions; first++) begin
+        for (int far = 0; far < 2; far++) begin
+          int probe = first + (far ? 4 * (size - 1) : size);
+          if (probe < contributions) begin
+            firsts.push_back(first);
+            sizes.push_back(size);
+            probes.push_back(probe);
+          end
+        end
+      end
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int pattern = 0; pattern < firsts.size(); pattern += 3) begin
+        for (int cycle = 0; cycle < 3; cycle++) begin
+          int chosen = (pattern + cycle) % firsts.size();
+          map_pattern(cycle, bank, firsts[chosen], sizes[chosen], probes[chosen]);
+        end
+        push_pairs(2, ENERGY_TINY);
+        enable_core();
+        push_pairs(9 * 2, ENERGY_TINY);
+        wait_stimulus();
+        disable_core();
+        wait_quiet();
+      end
+    end
+    check_all_registers();
+    write_register(REG_STATUS, 32'h1E);
+  endtask
+
   task automatic run_crossbar();
     int rounds = 30;
     void'($value$plusargs("rounds=%d", rounds));
     exact_phase = 1;
+    if (!$test$plusargs("seed="))
+      run_prefix_patterns();
     for (int round = 0; round < rounds; round++) begin
       int banks = 1 + round % 4;
       bit spread = round % 5 == 4;
