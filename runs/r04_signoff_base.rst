@@ -101,3 +101,20 @@ the check gives 28 of 30 and 18 of 20 (``--only mutants,coverage``, coverage 100
   one core cycle later, still inside the window that the interface allows.
 - ``'drop != 5'd0' stuck at 1`` in a drop counter's clock-gate enable: the gate then opens in
   every cycle, which changes power but no value.
+
+make signoff from a clean checkout (r06, commit 57107e9)
+--------------------------------------------------------
+
+A fresh clone of commit 57107e9, with the bench's directed crossbar phase, ran ``make signoff``
+to its end in 45 minutes: the base outline from synthesis to GDS and views, the whole sign-off,
+then the project's own checks. The sign-off figures equal those of r04, and ``record`` now
+compares them with ``runs/signoff.csv``::
+
+    PASS  drc          3 of 3 items passed, 2071 s
+    SIGNOFF PASS akialoa_ctr: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    STEP PASS signoff
+    STEP PASS scan-shift
+    STEP PASS reset-xcheck
+    STEP PASS floorplan
+    PIN COMPARE PASS
+    STEP PASS pin-compare

@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Setup is the worst slack in func mode at
 slow_1p08V_125C and hold the worst at fast_1p32V_m40C where it was timed, from the flow for r01
-to r03 and r05 and from sign-off for r04. Overflow is the global
+to r03 and r05 and from sign-off for r04 and r06. Overflow is the global
 router's, DRC the detailed router's count, and area the standard-cell area without fill.
 
 .. csv-table::
@@ -18,3 +18,4 @@ router's, DRC the detailed router's count, and area the standard-cell area witho
    r04a, 62a4a49, "whole sign-off, base, frozen outline", +0.669, 0, +0.065, "2,105 tracks", 0, "850,533", r04_signoff_base.rst
    r04, d030b97, "whole sign-off, base: SIGNOFF PASS", +0.668, 0, +0.065, "2,105 tracks", 0, "850,562", r04_signoff_base.rst
    r05, 1bfe525, "routed, narrow 2,460 x 1,548 um", +0.757, 0, +0.100, "1,454 tracks", 0, "860,960", r05_narrow_trial.rst
+   r06, 57107e9, "make signoff, clean checkout: SIGNOFF PASS", +0.668, 0, +0.065, "2,105 tracks", 0, "850,562", r04_signoff_base.rst
