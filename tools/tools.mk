@@ -11,7 +11,12 @@ EQUIV  = eqcheck
 # Hooks that the layout scripts source where the layout tool has a command of its own.
 REPORT_HOOK := tools/hooks/failing_paths.tcl
 export REPORT_HOOK
-PNR_HOOKS := $(REPORT_HOOK)
+
+# Settings of the layout tool's own that steer its repairs, sourced after each stage's database is
+# read.
+OPT_HOOK := tools/hooks/keep_logic.tcl
+export OPT_HOOK
+PNR_HOOKS := $(REPORT_HOOK) $(OPT_HOOK)
 
 # Pictures are drawn by OpenROAD from the DEF, since it cannot read the layout tool's database.
 VIEW   = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit

@@ -1,0 +1,21 @@
+# OUTLINE EQUIVALENCE
+# The narrow outline's final netlist against the base outline's, in functional mode. Neither is
+# built here: run it after both outlines reach final (make pin-compare PIN_STAGE=final does that).
+.PHONY: equiv-outlines equiv-outlines-fault
+
+CHECK_THREADS ?= 4
+OUTLINE_NETLISTS := build/base/final/$(TOP).v build/narrow/final/$(TOP).v
+OUTLINES_WORK ?= build/narrow/equiv-outlines
+
+equiv-outlines: $(OUTLINE_NETLISTS)
+	env THREADS=$(CHECK_THREADS) tools/eqcheck/outlines $(OUTLINE_NETLISTS) $(OUTLINES_WORK)
+
+# Passes only when the proof finds the moved gate input in the damaged copy.
+equiv-outlines-fault: $(OUTLINE_NETLISTS)
+	@status=0; \
+	env THREADS=$(CHECK_THREADS) tools/eqcheck/outlines $(OUTLINE_NETLISTS) $(OUTLINES_WORK)-fault --damage \
+	    || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -Eq '"verdict": ?"NOT-EQUIVALENT"' $(OUTLINES_WORK)-fault/report.json; then \
+	    echo "equiv-outlines-fault: the damaged copy was not found different (exit $$status)"; exit 1; \
+	fi
+	@echo "equiv-outlines-fault: the damaged copy fails as it should"
