@@ -21,6 +21,8 @@ insert_buffer -buffer_cell sg13g2_buf_4 -net scan_en -buffer_name scan_en_input 
     -location [list [expr {[$pin_box xCenter] / double($tech_units)}] [expr {$core_margin_y + 2.0}]]
 
 # LEGALISE
+# The padding of global placement holds here too, so the cells keep a free site on either side.
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 improve_placement
 

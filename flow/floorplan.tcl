@@ -35,7 +35,7 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 # Banks 0 to 3 form the west column and 4 to 7 the east one, south to north. In each pair the lower
 # SRAM is mirrored so that both face the channel between them with their pins. The instance names
 # sort by bank and then by SRAM of the pair. Both outlines get a west strip of 320.64 um, a column
-# gap of 150.08 um and an east strip of 340.16 um, for a block of 1,719.04 x 760 um.
+# gap of 210.08 um and an east strip of 340.16 um, for a block of 1,779.04 x 800 um.
 set srams [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_cell} continue
     $inst getName
@@ -62,6 +62,14 @@ foreach name $srams index [lsearch -all $srams *] {
     place_macro -macro_name $name -location [list $x $y] -orientation [expr {$upper ? "R0" : "MX"}] -exact
     [$block findInst $name] setPlacementStatus FIRM
 }
+
+# GAP CORRIDOR
+# The gap between the columns carries the west column's read words south and the east column's
+# write words north. A soft blockage keeps global placement from filling it with logic, whose
+# wires would take the tracks of those words. Buffers and legalisation may still use it.
+set gap_blockage [odb::dbBlockage_create $block [dbu [expr {$west_x + $sram_width + $sram_halo}]] [dbu $block_bottom] \
+    [dbu [expr {$east_x - $sram_halo}]] [dbu $core_ury]]
+$gap_blockage setSoft
 
 # ROWS
 # Rows are cut under the SRAMs and their halo, between the pairs and in the keep-out, so the grid
@@ -202,14 +210,12 @@ proc add_tie {master port net} {
     set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     if {$net eq ""} {
         set net [odb::dbNet_create $block ${name}_net]
-        lappend ::new_ties [list $tie $port]
     }
     [$tie findITerm $port] connect $net
     return $net
 }
 
 set tie_count 0
-set new_ties {}
 foreach {master port} $tie_cells {
     set ties [lmap inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $master} continue
@@ -254,12 +260,20 @@ foreach {master port} $tie_cells {
         }
     }
 }
-foreach {tie_port} $new_ties {
-    lassign $tie_port tie port
-    $tie setDoNotTouch 1
-    [[$tie findITerm $port] getNet] setDoNotTouch 1
+# The narrow outline reads the base outline's netlist, whose groups are already in place, so
+# every grouped tie cell is marked here, not only the new ones. Tied ports stay free.
+set grouped_ties 0
+foreach inst [$block getInsts] {
+    if {![string match tie_* [$inst getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![dict exists $tie_cells $master]} continue
+    set net [[$inst findITerm [dict get $tie_cells $master]] getNet]
+    if {[llength [$net getBTerms]]} continue
+    $inst setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr grouped_ties
 }
-puts "tie cells: $tie_count"
+puts "tie cells: $tie_count new, $grouped_ties grouped"
 
 # SAVE
 write_db $::env(STAGE_DIR)/$::env(TOP).odb

@@ -16,12 +16,10 @@ set_global_routing_layer_adjustment Metal5 0.1
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
-# ANTENNAS
-repair_antennas sg13g2_antennanp -ratio_margin 20
-check_antennas -report_file $reports/antennas.rpt
-
 # TIMING
-# Repair at this stage is slow, so it runs only where the global routes broke a check.
+# Repair at this stage is slow, so it runs only where the global routes broke a check. The
+# incremental route of the repaired nets left a few gcell edges over capacity where the hold
+# buffers landed, so the repaired netlist is routed again in full.
 estimate_parasitics -global_routing
 set failing [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0}]
 if {$failing} {
@@ -30,9 +28,15 @@ if {$failing} {
     repair_timing -setup -setup_margin 0.02
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
-    estimate_parasitics -global_routing
+    global_route -end_incremental
+    global_route -congestion_report_file $reports/congestion_repaired.rpt -verbose
 }
+source flow/congestion.tcl
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -ratio_margin 20
+check_antennas -report_file $reports/antennas.rpt
+estimate_parasitics -global_routing
 global_connect
 
 # REPORTS

@@ -7,6 +7,7 @@ set all_scenes [expr {[info exists ::env(SDC_SHIFT)] && $::env(SDC_SHIFT) ne ""}
 set libs [expr {$all_scenes ? [concat $slow_libs $fast_libs] : $slow_libs}]
 foreach lib $libs { read_liberty $lib }
 read_db $::env(DB_IN)
+if {[info exists ::env(OPT_HOOK)] && $::env(OPT_HOOK) ne ""} { source $::env(OPT_HOOK) }
 
 # Queries in the constraints that find nothing are kept for the checks after placement.
 set ::unmatched {}

@@ -38,9 +38,13 @@ set core_margin_y 11.34
 set row_height 3.78
 set sram_width 784.48
 set sram_height 64.36
-set sram_channel 50.0
+# The channels are 60 um tall: at 50 um the mouths of the lowest pair-rows needed up to 28 tracks
+# a gcell edge where 23 were left after the SRAM pins.
+set sram_channel 60.0
 set sram_pair_gap 15.04
-set sram_column_gap 150.0
+# The gap between the columns carries about 600 wires of read and write words. Metal2 and Metal4
+# give 2.9 tracks a micron after the layer adjustments, so the gap is 210 um.
+set sram_column_gap 210.0
 set east_strip 340.0
 set sram_halo 2.0
 set keepout {0 0 540 385}
