@@ -5,7 +5,10 @@ BASE := build/base
 
 CHECK_THREADS ?= 4
 
+all: dplace
+
 include tools/tools.mk
+include tools/equiv.mk
 include checks/checks.mk
 
 RTL_LIST ?= rtl/files.f
@@ -21,8 +24,6 @@ SHELL := bash
 
 export TOP THREADS OUTLINE_TCL
 export SDC := $(SDC_FUNC)
-
-all: dplace
 
 # STAMPS
 # A stage runs again when the hash of its inputs changes, not their dates. The stamp is rewritten
@@ -42,7 +43,7 @@ define run_stage
 endef
 
 LAYOUT_FILES := flow/settings.tcl $(OUTLINE_TCL) tools/tools.mk
-STAGE_FILES := flow/open.tcl $(LAYOUT_FILES) $(SDC_FUNC)
+STAGE_FILES := flow/open.tcl $(LAYOUT_FILES) $(SDC_FUNC) $(OPT_HOOK)
 
 # SYNTHESIS
 # Both outlines use the netlist that the base outline stitched.
@@ -91,17 +92,17 @@ $(eval $(call layout_stage,scanswap,floorplan,,))
 $(eval $(call layout_stage,grid,scanswap,,))
 $(eval $(call layout_stage,place,grid,flow/checks.tcl,))
 $(eval $(call layout_stage,stitch,place,flow/checks.tcl,KEEP_CHAINS=$(KEEP_CHAINS)))
-$(eval $(call layout_stage,dplace,stitch,flow/checks.tcl flow/utilisation.tcl flow/picture.tcl,))
+$(eval $(call layout_stage,dplace,stitch,flow/checks.tcl flow/utilisation.tcl,))
 
 # From the clock tree on, both modes are timed at the slow and the fast corner.
 TIMED_FILES := $(SDC_SHIFT) flow/clock_procs.tcl flow/reports.tcl flow/utilisation.tcl flow/checks.tcl $(PNR_HOOKS)
 $(eval $(call layout_stage,cts,dplace,$(TIMED_FILES),SDC_SHIFT=$(SDC_SHIFT)))
-$(eval $(call layout_stage,groute,cts,$(TIMED_FILES),SDC_SHIFT=$(SDC_SHIFT)))
+$(eval $(call layout_stage,groute,cts,$(TIMED_FILES) flow/congestion.tcl,SDC_SHIFT=$(SDC_SHIFT)))
 $(eval $(call layout_stage,droute,groute,$(TIMED_FILES),SDC_SHIFT=$(SDC_SHIFT)))
 $(eval $(call layout_stage,eco,droute,$(TIMED_FILES),SDC_SHIFT=$(SDC_SHIFT)))
 
 # The picture is drawn by the open tool from the DEF.
-$(BUILD)/dplace/layout.png: $(BUILD)/dplace/$(TOP).odb
+$(BUILD)/dplace/layout.png: $(BUILD)/dplace/$(TOP).odb flow/picture.tcl
 	env DEF_IN=$(BUILD)/dplace/$(TOP).def IMAGE=$@ $(VIEW) flow/picture.tcl > $(@D)/picture.log 2>&1
 
 dplace: $(BUILD)/dplace/layout.png
@@ -131,46 +132,36 @@ $(BUILD)/final/layout.png: $(BUILD)/final/$(TOP).odb flow/picture.tcl
 
 final: $(BUILD)/final/$(TOP).gds $(BUILD)/final/layout.png
 
-# VIEWS
-# Netlist, abstract and constraints by mode from one session, then parasitics and a timing model
-# for each corner from a session of its own.
-VIEWS := $(BUILD)/views
-VIEW_CORNERS := slow typical fast
-MODEL_SDC := $(VIEWS)/model.sdc
-
-$(MODEL_SDC): $(SDC_FUNC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-
-$(VIEWS)/$(TOP).lef: $(BUILD)/final/$(TOP).odb flow/views.tcl $(SDC_SHIFT)
-	@mkdir -p $(@D)
-	env DB_IN=$< VIEWS_DIR=$(@D) VIEW_CORNER=common SDC_SHIFT=$(SDC_SHIFT) $(PNR) flow/views.tcl > $(@D)/common.log 2>&1 \
-	    || { tail -5 $(@D)/common.log; rm -f $@; exit 1; }
-
-$(VIEWS)/$(TOP)_%.lib: $(BUILD)/final/$(TOP).odb flow/views.tcl $(MODEL_SDC)
-	env DB_IN=$< VIEWS_DIR=$(@D) VIEW_CORNER=$* MODEL_SDC=$(MODEL_SDC) $(PNR) flow/views.tcl > $(@D)/$*.log 2>&1 \
-	    || { tail -5 $(@D)/$*.log; rm -f $@; exit 1; }
-
-views: $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+include flow/views.mk
+include checks/views.mk
+include flow/pictures.mk
 
 # SIGN-OFF
 # Every stage is rebuilt where its inputs changed by content, so the tree equals one built from a
-# clean checkout ('make clean signoff' builds it so). The sign-off command and the project's own
-# checks then all run, also after a failure, and the target fails if any did.
-SIGNOFF_CONFIG ?= signoff/akialoa_ctr.toml
+# clean checkout. The base outline is built first, and the narrow one from its stitched netlist.
+# Each outline's sign-off runs alone, one after the other, then the equivalence of the two final
+# netlists, the pin comparison and the project's own checks on each outline. Every step runs,
+# also after a failure, and the target fails if any did.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+OUTLINES := base narrow
+signoff_config = signoff/akialoa_ctr$(if $(filter narrow,$(1)),_narrow).toml
 
 signoff:
 	$(MAKE) OUTLINE=base final views
+	$(MAKE) OUTLINE=narrow final views
 	@failed=0; \
 	step() { name=$$1; shift; if "$$@"; then echo "STEP PASS $$name"; else echo "STEP FAIL $$name"; failed=1; fi; }; \
-	step signoff signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); \
-	step scan-shift $(MAKE) OUTLINE=base scan-shift CHECK_STAGE=final; \
-	step reset-xcheck $(MAKE) OUTLINE=base reset-xcheck CHECK_STAGE=final; \
-	step floorplan checks/floorplan_check --def $(BASE)/final/$(TOP).def --settings flow/settings.tcl \
-	    --outline-settings flow/outline_base.tcl --narrow-settings flow/outline_narrow.tcl --outline base \
-	    --netlist $(BASE)/final/$(TOP).v; \
+	$(foreach outline,$(OUTLINES),step signoff-$(outline) signoff run $(call signoff_config,$(outline)) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS);) \
+	step equiv-outlines $(MAKE) equiv-outlines; \
 	step pin-compare $(MAKE) pin-compare PIN_STAGE=final; \
+	$(foreach outline,$(OUTLINES), \
+	    step scan-shift-$(outline) $(MAKE) OUTLINE=$(outline) scan-shift CHECK_STAGE=final; \
+	    step reset-xcheck-$(outline) $(MAKE) OUTLINE=$(outline) reset-xcheck CHECK_STAGE=final; \
+	    step floorplan-$(outline) checks/floorplan_check --def build/$(outline)/final/$(TOP).def \
+	        --settings flow/settings.tcl --outline-settings flow/outline_$(outline).tcl \
+	        --narrow-settings flow/outline_narrow.tcl --outline $(outline) --netlist build/$(outline)/final/$(TOP).v; \
+	    step lef-keepout-$(outline) $(MAKE) OUTLINE=$(outline) lef-keepout;) \
 	exit $$failed
 
 # CI
