@@ -61,3 +61,7 @@ min = 48
 [[goal]]
 figure = "bench_write_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 4324680.0

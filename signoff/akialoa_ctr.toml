@@ -8,3 +8,13 @@ gds = "build/base/final/akialoa_ctr.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# COMMITTED VIEWS
+# Written by make OUTLINE=base views and copied by views-commit.
+[[rebuilt]]
+committed = "views/base/*.lef"
+built = "build/base/views/*.lef"
+
+[[rebuilt]]
+committed = "views/base/*.lib"
+built = "build/base/views/*.lib"
