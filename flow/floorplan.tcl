@@ -74,7 +74,7 @@ $gap_blockage setSoft
 # ROWS
 # Rows are cut under the SRAMs and their halo, between the pairs and in the keep-out, so the grid
 # puts no rail there either.
-cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_row_clearance
 
 proc cut_rows_in {box} {
     set block [ord::get_db_block]

@@ -47,6 +47,10 @@ set sram_pair_gap 15.04
 set sram_column_gap 210.0
 set east_strip 340.0
 set sram_halo 2.0
+# Rows start at least 3 um above or below an SRAM. The SRAM's N-well reaches 0.23 um past its
+# edge and a flipped row's 0.39 um below the row, and the P-well between two N-wells must be
+# 1.8 um wide, so a row 2.32 um above the SRAM broke that rule.
+set sram_row_clearance 3.0
 set keepout {0 0 540 385}
 set keepout_margin 2.0
 
