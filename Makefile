@@ -165,12 +165,13 @@ signoff:
 	exit $$failed
 
 # CI
-# The continuous-integration path: synthesis to global placement, with the chains stitched and
-# the constraint, macro and supply checks of both placement stages.
-place-ci: stitch
+# The continuous-integration path: synthesis to the legal placement, with the chains stitched and
+# the constraint, macro and supply checks of the placement stages. The checks read the legal
+# placement, since global placement may still leave a buffer over the keep-out.
+place-ci: dplace
 
 # Every step runs, also after a failure, and prints one STEP line for .ci/run to count.
-CI_NETLIST := $(BASE)/stitch/$(TOP)
+CI_NETLIST := $(BASE)/dplace/$(TOP)
 ci:
 	@failed=0; \
 	step() { name=$$1; shift; if "$$@"; then echo "STEP PASS $$name"; else echo "STEP FAIL $$name"; failed=1; fi; }; \
@@ -181,8 +182,8 @@ ci:
 	step floorplan checks/floorplan_check --def $(CI_NETLIST).def --settings flow/settings.tcl \
 	    --outline-settings flow/outline_base.tcl --narrow-settings flow/outline_narrow.tcl --outline base \
 	    --netlist $(CI_NETLIST).v; \
-	step scan-shift $(MAKE) OUTLINE=base scan-shift; \
-	step reset-xcheck $(MAKE) OUTLINE=base reset-xcheck; \
+	step scan-shift $(MAKE) OUTLINE=base scan-shift CHECK_STAGE=dplace; \
+	step reset-xcheck $(MAKE) OUTLINE=base reset-xcheck CHECK_STAGE=dplace; \
 	exit $$failed
 
 clean:
