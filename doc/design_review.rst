@@ -121,6 +121,71 @@ result as of the sign-off run r04.
        consecutive idle or a missing idle sets the framing error.
      - framing
      - passes, a dropout of one pair and a missing idle
+   * - R13
+     - The narrow outline had no sign-off configuration, and the integration
+       notes stated that the two final netlists were proved equivalent while
+       no run compared them.
+     - high
+     - The narrow configuration freezes logic and pin order against the base
+       outline's final database. The layout tool's repairs keep the logic, and
+       ``make signoff`` proves the two final netlists equivalent.
+     - narrow sign-off, ``equiv-outlines``
+     - RESULT_R13
+   * - R14
+     - Global routing overflowed by 2,105 tracks (base) and 1,454 (narrow) at
+       the foot of the column gap and the mouths of the lowest channels.
+     - medium
+     - Cells are padded and placed at their padded fill plus ten points, the
+       gap is 210 um and kept free of placement, and the channels are 60 um.
+     - r07, the congestion figures of ``make pictures``
+     - RESULT_R14
+   * - R15
+     - The committed picture showed routing over every cell, so neither the
+       spread of the logic nor the hot spots could be seen.
+     - low
+     - ``make pictures`` draws the placement by unit and the global router's
+       congestion map of each outline beside the routed layout.
+     - runs/ pictures
+     - six pictures of r08 committed
+   * - R16
+     - The abstract obstructed Metal1 to Metal4 over the keep-out, where the
+       chip places its monitor.
+     - high
+     - The abstract opens Metal1 to Metal4 over the keep-out and gives the
+       L-shaped footprint as OVERLAP geometry.
+     - ``lef-keepout``, ``lef-keepout-fault``
+     - RESULT_R16
+   * - R17
+     - The handed-off constraints sourced a file of the installed sign-off
+       command.
+     - medium
+     - The SDC views hold resolved budgets, and their make rule fails on a
+       line that sources a file or names the installation.
+     - ``make views``
+     - both outlines' views written (r08)
+   * - R18
+     - The timing models dropped the point-to-point exceptions at the ports.
+     - medium
+     - Each boundary exception goes to the chip as an SDC line with its
+       reason, in a view of its own.
+     - ``make views``, integration notes
+     - boundary SDC of both outlines written (r08)
+   * - R19
+     - No view was committed, so sign-off's rebuilt check had nothing to
+       judge.
+     - medium
+     - The LEF and the three Liberty views of each outline are committed and
+       named under rebuilt.
+     - sign-off ``rebuilt``
+     - RESULT_R19
+   * - R20
+     - Fill ownership, the margin for fill and the measured drop were not
+       stated, and the power section contradicted a later one.
+     - low
+     - The integration notes give the chip the fill, with the capacitance it
+       may add, and the measured drop of each outline.
+     - integration notes
+     - RESULT_R20
 
 The review also recomputed the number formats, split conservation, sum widths,
 bank skew and port count, crossbar priority, write latency, ping-pong

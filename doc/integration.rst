@@ -6,29 +6,144 @@ Akialoa-CTR is one flat hardened block, ``akialoa_ctr``, delivered in two
 outlines from one netlist. The ``base`` outline is for the engineering run and
 the ``narrow`` outline for production. The function, clocking and floorplan are
 in the specification and the ports and registers in the interface document.
+These notes give what the chip needs to place, supply, time and fill the block.
+
+Figures name the run that made them. Run r08 built both outlines, their views
+and the figures of these notes from a clean checkout of commit 673ff91. The base
+outline was signed off on an earlier layout (run r04), before the SRAM channels
+were widened from 50 to 60 um and the gap between the SRAM columns from 150 to
+210 um. The figures of r04 are not figures of the current layout.
 
 Views
 =====
 
-We deliver the same set of views for each outline:
+``make OUTLINE=base views`` and ``make OUTLINE=narrow views`` write the views of
+an outline into ``build/<outline>/views`` from its routed database. They only
+read the final database, so they are rebuilt whenever the layout is.
 
-- GDS,
-- LEF (abstract with pins, obstructions and the keep-out),
-- Liberty for the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V,
-  -40 C) corners,
-- the routed netlist, with the scan chains stitched,
-- SPEF for each corner,
-- SDC for the ``func`` and ``shift`` modes.
+.. list-table::
+   :header-rows: 1
 
-The SRAM's own fast view is characterized at -55 C and is used at the fast
-corner as it is.
+   * - view
+     - file
+     - contents
+   * - GDS
+     - ``akialoa_ctr.gds``
+     - the routed layout merged with the cells' and SRAMs' layouts
+   * - LEF
+     - ``akialoa_ctr.lef``
+     - pins, obstructions and the L-shaped footprint (see Keep-out)
+   * - Liberty
+     - ``akialoa_ctr_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing model of the ``func`` mode at each corner
+   * - netlist
+     - ``akialoa_ctr.v``
+     - the routed netlist with the scan chains stitched
+   * - SPEF
+     - ``akialoa_ctr_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - parasitics of the routed layout at each corner
+   * - SDC
+     - ``akialoa_ctr_func.sdc``, ``akialoa_ctr_shift.sdc``
+     - constraints of each mode, with every value resolved
+   * - boundary exceptions
+     - ``akialoa_ctr_boundary.sdc``
+     - the exceptions and held values at the ports, with their reasons
 
-Outline and pins
-================
+The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V,
+-40 C). The SRAM's own fast view is characterized at -55 C and is used at the
+fast corner as it is.
 
-The base outline is 2,460 x 1,758 um and the narrow one 2,460 x 1,548 um. The
-base outline was fixed at RTL freeze from the measured routed area, and the
-narrow one gives up a 210 um strip on the north edge.
+The extraction rules of the kit are nominal. Sign-off reads the slow corner
+with 1.12 times their capacitance and the fast corner with 0.88 times, and the
+SPEF views carry the same factors in their capacitance unit.
+
+The constraints of the project source a file of the sign-off installation that
+places the port budgets at the mean clock arrival of the registers. The SDC
+views hold the result instead. Each mode is read with the three corners and
+their parasitics loaded, so each clock's budgets refer to the one register whose
+clock arrival lies nearest the mean at every corner (``-reference_pin``). The
+views name the port driver by its cell alone and refer to no file. The make rule
+fails if a view sources a file or names the installation.
+
+.. list-table:: Reference registers of the SDC views (r08)
+   :header-rows: 1
+
+   * - outline
+     - clock
+     - reference register clock pin
+   * - base
+     - ``core_clk``
+     - ``banks[1].accum.towers[1].sum[23]$_DFF_PP0_/CLK``
+   * - base
+     - ``apb_clk``
+     - ``registers.apb_prdata[2]$_DFF_PP0_/CLK``
+   * - narrow
+     - ``core_clk``
+     - ``banks[1].accum.towers[3].sum[11]$_DFF_PP0_/CLK``
+   * - narrow
+     - ``apb_clk``
+     - ``registers.held_address[8]$_DFFE_PP_/CLK``
+
+Each Liberty view comes from a session that holds only its own corner's
+libraries and parasitics, and is written from the ``func`` view without the port
+drivers. The timing models carry no path exception at the ports. These are
+listed, each with its reason, in ``akialoa_ctr_boundary.sdc`` and under Boundary
+exceptions below.
+
+Read back on the views alone, the functional timing of the base is +0.647 ns of
+setup slack at the slow corner and +0.091 ns of hold slack at the fast corner.
+The narrow outline gives +0.592 ns and +0.097 ns (both r08). Sign-off's own
+extraction of the current layout is not recorded yet.
+
+The LEF and the three Liberty views of each outline are also kept in the
+repository, in ``views/base`` and ``views/narrow``. ``make OUTLINE=<outline>
+views-commit`` copies them there, and sign-off's rebuilt check compares them
+with the views just built. Each file says in its first line that it is
+generated and by which make target.
+
+Outline
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - narrow
+   * - die (um)
+     - 2,460 x 1,758
+     - 2,460 x 1,548
+   * - core (um)
+     - 2,439.84 x 1,735.02, from (10.08, 11.34)
+     - 2,439.84 x 1,523.34, from (10.08, 11.34)
+   * - keep-out (um)
+     - 540 x 385 at the south-west corner
+     - the same
+   * - standard cells without fill and decap (um2)
+     - 851,766
+     - 852,558
+   * - SRAMs (um2)
+     - 807,826
+     - 807,826
+   * - utilization, keep-out excluded
+     - 41.13%
+     - 47.19%
+   * - utilization over the whole core
+     - 39.20%
+     - 44.67%
+
+All figures are of run r08. Utilization is the area of the standard cells
+(without fill and decap) and the SRAMs over the core area less the keep-out,
+which takes 198,010 um2 of the core. The narrow outline gives the DAQ readout
+buffer to the north a full-width strip of 210 um from our north edge. It is laid
+out from the base's stitched netlist.
+
+Pins
+====
+
+The pin tables of both outlines are generated from the final DEF and are given
+under Generated tables at the end. All signal pins lie on the die edge, the
+lane pins on Metal3 and the others on Metal4.
 
 .. list-table::
    :header-rows: 1
@@ -56,98 +171,454 @@ narrow one gives up a 210 um strip on the north edge.
 
 The west pins run lane 0 to 7 from south to north above the keep-out. The south
 pins all lie east of the keep-out. The north pins sit in the gap between the two
-SRAM columns. Every port is timed against a sg13g2_buf_4 driver and a 20 fF
-load, and the chip should stay within those.
-
-The block routes signals on Metal1 to Metal5 only.
-
-Power
-=====
-
-The supply pins are north-south TopMetal1 straps. The block does not use
-TopMetal2, which belongs to the chip, and the chip joins the straps from its own
-TopMetal2 grid. The block's grid is Metal5 west-east straps, denser over the
-SRAM rows, and Metal1 followpins with via stacks to TopMetal1.
-
-The static drop limit is 3% per rail, 36 mV at 1.2 V, from the chip's supply to
-the cells. The drops of the chip and the block add. We design the block for at
-most 18 mV from its TopMetal1 pins and leave 18 mV to the chip. The block's
-figure will be measured at sign-off with the workload's activity. It is not
-measured yet.
+SRAM columns. The west, east and south pins have the same coordinates in both
+outlines. The north pins keep their order and are 210 um lower in the narrow
+outline.
 
 Keep-out
 ========
 
-The south-west corner, about 540 x 385 um, is kept free for the chip's process
-and temperature monitor. It holds no cell and no wire or via on Metal1 to
-Metal4, and it has no rows. Metal5 signal wires and TopMetal1 straps of the
-block may pass over it without vias. The chip may use Metal1 to Metal4 there. The
-corner is at the same place in both outlines.
+The south-west corner, from (0, 0) to (540, 385) um in the block's
+coordinates, is kept for the chip's process and temperature monitor. It is at
+the same place in both outlines. The block has no cell, no row and no wire or
+via on Metal1 to Metal4 there.
 
-Clocks and resets
-=================
+The chip may place the monitor in the corner and route it on Metal1 to Metal4.
+The LEF shows this in two ways:
+
+- Its obstructions on Metal1 to Metal4 cover the die less the corner, as two
+  rectangles, (0, 385) to the north-east corner and (540, 0) to (die width, 385).
+- The OVERLAP layer gives the block's footprint as the same two rectangles, so
+  the monitor's cell may overlap the block's bounding box there.
+
+Metal5 and TopMetal1 stay obstructed over the whole die, the corner included.
+Three VDD and four VSS straps of TopMetal1 cross the corner without vias, and
+the block's Metal5 signal wires may cross it too. The chip's monitor must
+therefore stay below Metal5.
+
+``checks/lef_keepout`` reads the LEF of an outline and fails on any obstruction
+or pin shape on Metal1 to Metal4 or their vias inside the keep-out, and on a
+footprint that covers it. ``make lef-keepout-fault`` shows it failing on a copy
+with a Metal2 obstruction and on a copy with a pin moved into the corner.
+
+Power
+=====
+
+The supply pins are north-south TopMetal1 straps, 4 um wide, every 150 um for
+each net (tables under Generated tables). The block does not use TopMetal2,
+which belongs to the chip, and the chip joins the straps from its own TopMetal2
+grid. Below the straps the block has Metal5 west-east straps, denser over the
+SRAM rows, and Metal1 followpins with via stacks to TopMetal1.
+
+The static drop limit is 3% per rail, 36 mV at 1.2 V, from the chip's supply to
+the cells. The drops of the chip and the block add, so the limit is shared. The
+block takes at most 1.5% (18 mV) from its TopMetal1 pins and leaves 1.5% to the
+chip's grid down to the straps.
 
 .. list-table::
    :header-rows: 1
 
-   * - port
-     - func
-     - shift
-     - notes
-   * - ``core_clk``
-     - 140.28 MHz
-     - 50 MHz
-     - own tree from the south pin
-   * - ``apb_clk``
-     - 50 MHz
-     - 50 MHz
-     - own tree, asynchronous to ``core_clk``
-   * - ``core_rst_n``
-     - active low
+   * - outline
+     - block's share
+     - measured drop
+     - power
+     - run
+   * - base
+     - 1.5% (18 mV)
+     - 0.195% (2.34 mV), earlier layout
+     - 39.97 mW, workload activity
+     - r04
+   * - narrow
+     - 1.5% (18 mV)
+     - not measured yet
      -
-     - asynchronous assertion, release synchronised inside
-   * - ``apb_rst_n``
-     - active low
      -
-     - asynchronous assertion, release synchronised inside
 
-Each reset must be held for at least four ``apb_clk`` periods (80 ns) with both
-clocks running. The resets may be asserted alone or together, and the outcome of
-each at the APB port is given in the interface document. The block needs no
-reset sequence between them.
+The static drop and power of the current base layout are not measured yet. The
+base row gives the earlier layout's figures until then.
+
+Clocks
+======
+
+``core_clk`` and ``apb_clk`` enter on the south edge and have their own trees.
+They are asynchronous to each other. The insertion delay below counts from the
+block's clock pin to the clock pins of the flip-flops, as the mean of the early
+and late arrival with 5% OCV, in the views with their parasitics. The spread is
+the latest less the earliest flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - clock
+     - corner
+     - mean (ns)
+     - earliest (ns)
+     - latest (ns)
+     - spread (ns)
+   * - base
+     - ``core_clk``
+     - slow
+     - 1.877
+     - 1.767
+     - 2.010
+     - 0.243
+   * - base
+     - ``core_clk``
+     - typical
+     - 1.152
+     - 1.076
+     - 1.243
+     - 0.167
+   * - base
+     - ``core_clk``
+     - fast
+     - 0.741
+     - 0.688
+     - 0.819
+     - 0.131
+   * - base
+     - ``apb_clk``
+     - slow
+     - 0.591
+     - 0.585
+     - 0.603
+     - 0.018
+   * - base
+     - ``apb_clk``
+     - typical
+     - 0.366
+     - 0.363
+     - 0.371
+     - 0.007
+   * - base
+     - ``apb_clk``
+     - fast
+     - 0.237
+     - 0.233
+     - 0.238
+     - 0.005
+   * - narrow
+     - ``core_clk``
+     - slow
+     - 1.893
+     - 1.766
+     - 2.009
+     - 0.243
+   * - narrow
+     - ``core_clk``
+     - typical
+     - 1.178
+     - 1.105
+     - 1.252
+     - 0.148
+   * - narrow
+     - ``core_clk``
+     - fast
+     - 0.769
+     - 0.714
+     - 0.819
+     - 0.106
+   * - narrow
+     - ``apb_clk``
+     - slow
+     - 0.726
+     - 0.723
+     - 0.735
+     - 0.012
+   * - narrow
+     - ``apb_clk``
+     - typical
+     - 0.447
+     - 0.445
+     - 0.450
+     - 0.005
+   * - narrow
+     - ``apb_clk``
+     - fast
+     - 0.284
+     - 0.281
+     - 0.287
+     - 0.005
+
+Figures of run r08. Both outlines have 6,172 flip-flops on ``core_clk`` and 73
+on ``apb_clk``.
+
+The sixteen SRAM clock pins are clocked ahead of the flip-flops, as planned, so
+that the read path gains time and the hold at the SRAM inputs is eased.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - corner
+     - SRAM clock arrival (ns)
+     - spread (ns)
+     - ahead of the flip-flops' mean (ns)
+   * - base
+     - slow
+     - 1.176 to 1.328
+     - 0.151
+     - 0.549 to 0.700
+   * - base
+     - typical
+     - 0.728 to 0.832
+     - 0.104
+     - 0.320 to 0.424
+   * - base
+     - fast
+     - 0.473 to 0.549
+     - 0.076
+     - 0.193 to 0.268
+   * - narrow
+     - slow
+     - 1.235 to 1.379
+     - 0.144
+     - 0.514 to 0.658
+   * - narrow
+     - typical
+     - 0.774 to 0.858
+     - 0.084
+     - 0.319 to 0.403
+   * - narrow
+     - fast
+     - 0.506 to 0.563
+     - 0.057
+     - 0.206 to 0.263
+
+Figures of run r08.
+
+Port timing
+===========
+
+Every port is timed against a sg13g2_buf_4 driver and a 20 fF load, and the
+chip should stay within those. The budgets of the specification (lane inputs
+2.85 ns, lane and status outputs 3.2 ns, APB 10 ns) count from the mean clock
+arrival at the registers, so they already hold the block's insertion delay.
+
+The tables give the same timing as seen from the chip, in ns from the rising
+edge at the block's own clock pin, with the 210 ps setup and 50 ps hold
+uncertainty and 5% OCV of the views. An input launched at an edge must reach the
+pin no later than the latest arrival and no earlier than the earliest arrival
+after that edge. Note that the earliest arrival is a hold time after the edge,
+since the block's registers see the edge later than its pin. An output is valid
+at the latest time after its edge and holds its previous value until the
+earliest time.
+
+.. list-table:: Inputs, ns after the edge at the clock pin (slow / typical / fast)
+   :header-rows: 1
+
+   * - outline
+     - ports
+     - budget
+     - latest arrival
+     - earliest arrival
+   * - base
+     - ``in_*``
+     - 2.85 ns, ``core_clk``
+     - 7.355 / 7.222 / 7.159
+     - 1.260 / 0.800 / 0.549
+   * - base
+     - APB inputs
+     - 10 ns, ``apb_clk``
+     - 17.755 / 18.545 / 18.993
+     - 0.190 / 0.145 / 0.107
+   * - narrow
+     - ``in_*``
+     - 2.85 ns, ``core_clk``
+     - 7.242 / 7.175 / 7.143
+     - 1.385 / 0.876 / 0.602
+   * - narrow
+     - APB inputs
+     - 10 ns, ``apb_clk``
+     - 17.413 / 18.355 / 18.890
+     - 0.301 / 0.214 / 0.150
+
+.. list-table:: Outputs, ns after the edge at the clock pin (slow / typical / fast)
+   :header-rows: 1
+
+   * - outline
+     - ports
+     - budget
+     - valid after
+     - held until
+   * - base
+     - ``out_*``, ``status_*``
+     - 3.2 ns, ``core_clk``
+     - 3.748 / 2.254 / 1.414
+     - 2.465 / 1.505 / 0.971
+   * - base
+     - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq_conflict``
+     - 10 ns, ``apb_clk``
+     - 2.979 / 1.754 / 1.061
+     - 1.054 / 0.652 / 0.425
+   * - narrow
+     - ``out_*``, ``status_*``
+     - 3.2 ns, ``core_clk``
+     - 3.798 / 2.313 / 1.465
+     - 2.385 / 1.491 / 0.969
+   * - narrow
+     - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq_conflict``
+     - 10 ns, ``apb_clk``
+     - 3.147 / 1.854 / 1.118
+     - 1.230 / 0.756 / 0.485
+
+Figures of run r08. Against the budgets, the least setup slack at a port is
+1.781 ns in the base and 1.805 ns in the narrow outline, both at the lane outputs
+at the slow corner. The least hold slack is 0.115 ns in the base and 0.116 ns in
+the narrow outline, both at the APB inputs at the fast corner.
+
+In the ``shift`` mode every port but ``scan_mode`` has a 10 ns input or output
+budget on its 20 ns clock, and ``scan_en`` is timed with it. The shift view gives
+these, and the Liberty views do not cover that mode.
+
+Boundary exceptions
+===================
+
+The timing models leave out every exception at the ports, and they are written
+with ``scan_mode`` and ``scan_en`` held at 0. The chip applies these lines to
+the block instance's pins, in the ``func`` mode unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - constraint
+     - reason
+   * - func
+     - ``set_case_analysis 0 [get_ports scan_mode]``
+     - functional operation never enters scan mode, so every reset synchroniser
+       drives its synchronised output
+   * - func
+     - ``set_case_analysis 0 [get_ports scan_en]``
+     - scan shift is its own mode, so every flip-flop takes its functional input
+       and every clock gate follows its functional enable
+   * - func
+     - ``set_max_delay 7.1286 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]``
+     - both resets are asserted asynchronously and reach only the clears of
+       their reset synchronisers (``core_rst_n`` also the one on the APB side),
+       which take care of the release. The bound keeps the pin-to-clear wiring
+       short.
+   * - func
+     - ``set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]``
+     - an input with no clock has no hold to meet
+   * - func
+     - ``set_false_path -to [get_ports {scan_out[*]}]``
+     - the chain outputs carry data only while shifting, which the ``shift``
+       mode times
+   * - shift
+     - ``set_case_analysis 1 [get_ports scan_mode]``
+     - the tester keeps scan mode on for the whole test, so the resets come
+       straight from their pins
+
+Inside the block the reset pins reach their clears within 1.635 ns at the slow
+corner in the base and 1.195 ns in the narrow outline, against the bound of one
+``core_clk`` period (r08). The clock crossings inside the block carry their own
+bounds and need nothing at the chip.
+
+Resets
+======
+
+``core_rst_n`` and ``apb_rst_n`` are active low, asserted asynchronously and
+released through reset synchronisers in their own clock. Each reset must be held
+for at least four ``apb_clk`` periods (80 ns) with both clocks running. The
+resets may be asserted alone or together, and the outcome of each at the APB
+port is given in the interface document. The block needs no reset sequence
+between them.
 
 Scan
 ====
 
-Scan uses ``scan_en``, ``scan_mode``, ``scan_in[11:0]`` and ``scan_out[11:0]``, all
-on the south edge. There are 12 chains. Chains 0 to 10 are clocked by
-``core_clk`` and chain 11 by ``apb_clk``. In scan shift both clocks run at 50 MHz
-with ``scan_mode`` held at 1. ``scan_en`` is a timed input with a 10 ns budget in
-that mode, and it also drives the test enable of every clock gate. In
-``scan_mode`` the resets come straight from their pins. Chain lengths are
-561, 561, 560, 562, 561, 561, 561, 561, 561, 561 and 562 flip-flops for chains 0 to 10
-and 73 for chain 11 in the routed base netlist (run r04).
+Scan uses ``scan_en``, ``scan_mode``, ``scan_in[11:0]`` and ``scan_out[11:0]``,
+all on the south edge. Chains 0 to 10 are clocked by ``core_clk`` and chain 11
+by ``apb_clk``, and no chain crosses between the clocks. In scan shift both
+clocks run at 50 MHz with ``scan_mode`` held at 1. ``scan_en`` also drives the
+test enable of every clock gate. In ``scan_mode`` the resets come straight from
+their pins. The chain lengths of each outline are listed under Generated
+tables. Both outlines have 561 flip-flops in each of chains 0 to 9, 562 in
+chain 10 and 73 in chain 11 (r08).
 
-Outline change
-==============
+Fill
+====
 
-The narrow outline gives the DAQ readout buffer to the north a full-width strip
-of 210 um from our north edge.
+The block draws no metal or Activ fill beyond its fill cells, so sign-off's DRC
+does not check the density rules. The chip fills over the block in its own
+chip-level fill, on every layer, and we reserve no fill blockage in the block.
 
-- The west, east and south pins keep their exact coordinates and layers.
-- The keep-out stays at its corner.
-- The north pins keep their order and move south with the edge, together with
-  the SRAM block.
-- The netlist is the same, and the two final netlists are proved equivalent.
+Fill adds capacitance to the block's signal wires, which neither sign-off nor
+the views see. The slow-corner views already carry 1.12 times the nominal
+capacitance, and keep +0.647 ns of setup slack in the base and +0.592 ns in the
+narrow outline. We read the views again with 5, 10 and 20% more capacitance on
+every net at the slow and fast corners (r08).
 
-Both outlines deliver the full set of views. A pin comparison between them is
-run by the project and shows whether any west, east or south pin moved.
+.. list-table:: Setup slack at the slow corner and hold slack at the fast corner, views of each outline
+   :header-rows: 1
 
-Measured figures
+   * - capacitance added by fill
+     - base setup (ns)
+     - base hold (ns)
+     - narrow setup (ns)
+     - narrow hold (ns)
+   * - none
+     - +0.647
+     - +0.091
+     - +0.592
+     - +0.097
+   * - 5%
+     - +0.558
+     - +0.093
+     - +0.420
+     - +0.099
+   * - 10%
+     - +0.355
+     - +0.095
+     - +0.200
+     - +0.101
+   * - 20%
+     - -0.051
+     - +0.099
+     - -0.251
+     - +0.100
+
+Hold hardly moves, but setup falls faster with each step, and at 20% both
+outlines fail setup, the base by 0.051 ns and the narrow outline by 0.251 ns. We
+therefore allow fill to add at most 10% to the capacitance of any of the block's
+signal nets. That costs 0.292 ns of setup slack in the base and 0.392 ns in the
+narrow outline, leaving +0.355 ns and +0.200 ns. The chip must show this bound
+for its fill, for example by keeping fill apart from signal wires as its fill
+rules allow.
+
+Not checked
+===========
+
+No whole sign-off of the current layout is recorded yet. Sign-off does not
+check:
+
+- the density rules, since no metal or Activ fill is drawn,
+- the inside of the SRAMs, which are black boxes to DRC and LVS,
+- crossings beyond their structure, since Gray coding, pulse widths and data
+  stability rest on the testbench,
+- the hand-off views, which sign-off does not read. It extracts its own
+  parasitics and reads the project's constraints. The views are held to their
+  build by the rebuilt check, and the LEF's keep-out by ``checks/lef_keepout``.
+
+On the current layout, run r08 recorded no router violation and no antenna
+violation in either outline, and the timing of the views given above. The
+static drop, power, DRC with the kit's decks, LVS, the LEF keep-out check, the
+pin comparison and the equivalence of the narrow outline's final netlist with
+the RTL are not measured on it yet. On the earlier layout the narrow outline
+passed the pin comparison with the base, and its final netlist was proved equal
+to the RTL in the ``func`` mode (run r05).
+
+Generated tables
 ================
 
-The routed base outline holds 54,991 cells, 41.10% of the core less the keep-out (39.17% over
-the whole core). Its static drop at the workload's 39.97 mW is 0.195% (2.34 mV) from the
-TopMetal1 pins, well inside the block's 18 mV share. Setup slack is +0.669 ns in func at the slow
-corner and hold slack +0.065 ns at the fast corner (run r04). The narrow outline routes at
-47.43% (run r05) and is not signed off yet. The run records give the rest.
+Base outline
+------------
+
+.. include:: integration_base.inc
+
+Narrow outline
+--------------
+
+.. include:: integration_narrow.inc

@@ -525,27 +525,36 @@ SRAM block
 
 The SRAMs form a block of two columns of four pair-rows against the north edge.
 In a pair the lower SRAM is mirrored (MX, pins up) and faces the upper one (R0,
-pins down) across a 50 um channel, so each bank's DIN, address and DOUT are in
-one channel. A pair-row is 2 x 64.36 + 50 = 178.72 um tall and four of them are
-714.88 um. With the halos between pair-rows the block is about 760 um tall. Two
-columns of 784.48 um with a 150 um gap between them make it 1,718.96 um wide,
-about 1,720 um. Banks 0 to 3 are in the west column and banks 4 to 7 in the east
-column, from south to north.
+pins down) across a 60 um channel, so each bank's DIN, address and DOUT are in
+one channel. A pair-row is 2 x 64.36 + 60 = 188.72 um tall and four of them are
+754.88 um. With the halos between pair-rows the block is 800 um tall. Two
+columns of 784.48 um with a 210 um gap between them make it 1,779.04 um wide.
+Banks 0 to 3 are in the west column and banks 4 to 7 in the east column, from
+south to north.
 
 The channels run west to east. Write words enter at each column's outer end.
 The west column's read words leave south through the gap and the east column's
 through the east strip, so no vertical path carries more than about 600 wires.
-The strips west and east of the block take the remaining 681 um of the width.
-The east strip is at least 340 um wide. The floorplan script states the widths
-of both strips and of the gap.
+The strips west and east of the block are 320.64 um and 340.16 um wide.
+
+The gap and the channels are sized for their wires. After the global router's
+layer adjustments, Metal2 and Metal4 give about 2.9 vertical tracks per micron,
+so the 600 wires of the gap need about 205 um. At the mouths of the lowest
+channels, 50 um channels left 23 tracks per gcell edge where up to 28 were
+needed (run r07), and 60 um give the 20% more. Global placement is kept out of
+the gap by a soft blockage, so that its tracks serve the words that pass
+through it.
 
 Logic band
 ----------
 
-The logic band is the rest of the core south of the SRAM block, about 960 um
-tall in the base outline and 750 um in the narrow one. The front end (S1 and S2)
-is placed at the west above the keep-out, the crossbar and the accumulators in
-the middle, and the readout and lane buffers at the east.
+The logic band is the rest of the core south of the SRAM block, 935 um tall in
+the base outline and 725 um in the narrow one. The front end (S1 and S2) is
+placed at the west above the keep-out, the crossbar and the accumulators in the
+middle, and the readout and lane buffers at the east. The standard cells fill
+about 29% of the free core once each is padded by one site on either side, and
+global placement aims at that fill plus ten points (0.39 in the base outline,
+0.46 in the narrow one), so the logic spreads over the whole band.
 
 Keep-out
 --------

@@ -3,8 +3,9 @@ Runs
 
 One row per run that decided something. Setup is the worst slack in func mode at
 slow_1p08V_125C and hold the worst at fast_1p32V_m40C where it was timed, from the flow for r01
-to r03 and r05 and from sign-off for r04 and r06. Overflow is the global
-router's, DRC the detailed router's count, and area the standard-cell area without fill.
+to r03, r05, r07 and r08 and from sign-off for the others. Overflow is the global router's
+against its adjusted capacity, DRC the detailed router's count up to r08 and sign-off's after,
+and area the standard-cell area without fill.
 
 .. csv-table::
    :header: Run, Commit, Stage reached, WNS (ns), TNS (ns), Hold (ns), Overflow, DRC, Area (um2), Record
@@ -19,3 +20,8 @@ router's, DRC the detailed router's count, and area the standard-cell area witho
    r04, d030b97, "whole sign-off, base: SIGNOFF PASS", +0.668, 0, +0.065, "2,105 tracks", 0, "850,562", r04_signoff_base.rst
    r05, 1bfe525, "routed, narrow 2,460 x 1,548 um", +0.757, 0, +0.100, "1,454 tracks", 0, "860,960", r05_narrow_trial.rst
    r06, 57107e9, "make signoff, clean checkout: SIGNOFF PASS", +0.668, 0, +0.065, "2,105 tracks", 0, "850,562", r04_signoff_base.rst
+   r07, a854f2c, "global route, ten placement and floorplan tries, base", +0.353 to +0.970, 0, +0.054 to +0.076, "2,234 to 0 tracks", n/a, n/a, r07_congestion.rst
+   r08a, b20ba77, "whole sign-off, base, 60 um channels", +0.774, 0, +0.104, "1 track", 3, "871,106", r08_signoff_outlines.rst
+   r08, 673ff91, "clean build, both outlines, rows clear of SRAMs", "+0.769, +0.960", 0, "+0.097, +0.101", "4 and 6 tracks", 0, "851,766 and 852,558", r08_signoff_outlines.rst
+   r09, 673ff91, "whole sign-off, narrow: SIGNOFF PASS", +0.689, 0, +0.049, "6 tracks", 0, "852,656", r08_signoff_outlines.rst
+   r10, 673ff91, "sign-off but drc, base, --record", +0.760, 0, +0.096, "4 tracks", not run, "851,864", r08_signoff_outlines.rst
