@@ -8,7 +8,8 @@ second reading of the plan added R12. The table keeps one row per finding.
 
 Bench runs are named by their run in the testbench (``+test=NAME``), and flow
 runs by the step or run record that shows the case. The last column gives the
-result as of the sign-off run r04.
+result as of the sign-off run r04 for R1 to R12, and of runs r07 to r11 for
+R13 to R20.
 
 .. list-table::
    :header-rows: 1
@@ -130,7 +131,7 @@ result as of the sign-off run r04.
        outline's final database. The layout tool's repairs keep the logic, and
        ``make signoff`` proves the two final netlists equivalent.
      - narrow sign-off, ``equiv-outlines``
-     - RESULT_R13
+     - r09: SIGNOFF PASS of the narrow outline, frozen logic and pin order pass; the two final netlists proved equal (r11)
    * - R14
      - Global routing overflowed by 2,105 tracks (base) and 1,454 (narrow) at
        the foot of the column gap and the mouths of the lowest channels.
@@ -138,7 +139,7 @@ result as of the sign-off run r04.
      - Cells are padded and placed at their padded fill plus ten points, the
        gap is 210 um and kept free of placement, and the channels are 60 um.
      - r07, the congestion figures of ``make pictures``
-     - RESULT_R14
+     - r07, r08: 4 tracks (base) and 6 (narrow) left, none against the full capacity; listed in signoff/pending
    * - R15
      - The committed picture showed routing over every cell, so neither the
        spread of the logic nor the hot spots could be seen.
@@ -154,7 +155,7 @@ result as of the sign-off run r04.
      - The abstract opens Metal1 to Metal4 over the keep-out and gives the
        L-shaped footprint as OVERLAP geometry.
      - ``lef-keepout``, ``lef-keepout-fault``
-     - RESULT_R16
+     - passes on both outlines' LEF (r11); the fault target fails two damaged copies
    * - R17
      - The handed-off constraints sourced a file of the installed sign-off
        command.
@@ -177,7 +178,7 @@ result as of the sign-off run r04.
      - The LEF and the three Liberty views of each outline are committed and
        named under rebuilt.
      - sign-off ``rebuilt``
-     - RESULT_R19
+     - rebuilt passes, 4 of 4 items in each outline (r09, r10)
    * - R20
      - Fill ownership, the margin for fill and the measured drop were not
        stated, and the power section contradicted a later one.
@@ -185,7 +186,7 @@ result as of the sign-off run r04.
      - The integration notes give the chip the fill, with the capacitance it
        may add, and the measured drop of each outline.
      - integration notes
-     - RESULT_R20
+     - integration notes give the chip the fill within 10% more capacitance, and the drop of each outline (r09, r10)
 
 The review also recomputed the number formats, split conservation, sum widths,
 bank skew and port count, crossbar priority, write latency, ping-pong

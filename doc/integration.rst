@@ -9,10 +9,10 @@ in the specification and the ports and registers in the interface document.
 These notes give what the chip needs to place, supply, time and fill the block.
 
 Figures name the run that made them. Run r08 built both outlines, their views
-and the figures of these notes from a clean checkout of commit 673ff91. The base
-outline was signed off on an earlier layout (run r04), before the SRAM channels
-were widened from 50 to 60 um and the gap between the SRAM columns from 150 to
-210 um. The figures of r04 are not figures of the current layout.
+and the figures of these notes from a clean checkout of commit 673ff91. Runs r09
+and r10 signed off the narrow and the base outline of that layout. An earlier
+layout (run r04), before the SRAM channels were widened from 50 to 60 um and
+the gap between the SRAM columns from 150 to 210 um, is not the one delivered.
 
 Views
 =====
@@ -225,17 +225,18 @@ chip's grid down to the straps.
      - run
    * - base
      - 1.5% (18 mV)
-     - 0.195% (2.34 mV), earlier layout
-     - 39.97 mW, workload activity
-     - r04
+     - 0.132% (1.58 mV)
+     - 40.66 mW, workload activity
+     - r10
    * - narrow
      - 1.5% (18 mV)
-     - not measured yet
-     -
-     -
+     - 0.236% (2.83 mV)
+     - 41.23 mW, workload activity
+     - r09
 
-The static drop and power of the current base layout are not measured yet. The
-base row gives the earlier layout's figures until then.
+Sign-off computes the drop with ideal supplies on the TopMetal1 pins (16 shapes
+of VDD and 17 of VSS in the base outline), at the power of its simulated
+workload at the signed-off period.
 
 Clocks
 ======
@@ -591,7 +592,12 @@ rules allow.
 Not checked
 ===========
 
-No whole sign-off of the current layout is recorded yet. Sign-off does not
+The narrow outline's whole sign-off passed (run r09), and the base outline's
+passed every check but DRC (run r10); ``make signoff`` from a clean checkout gave
+SIGNOFF PASS for both outlines, proved the narrow outline's final netlist equal
+to the base outline's in the ``func`` mode, found every west, east and south pin
+unmoved and the north pins in the same order, and passed the project's own
+checks on both outlines (run r11). Sign-off does not
 check:
 
 - the density rules, since no metal or Activ fill is drawn,
@@ -602,13 +608,8 @@ check:
   parasitics and reads the project's constraints. The views are held to their
   build by the rebuilt check, and the LEF's keep-out by ``checks/lef_keepout``.
 
-On the current layout, run r08 recorded no router violation and no antenna
-violation in either outline, and the timing of the views given above. The
-static drop, power, DRC with the kit's decks, LVS, the LEF keep-out check, the
-pin comparison and the equivalence of the narrow outline's final netlist with
-the RTL are not measured on it yet. On the earlier layout the narrow outline
-passed the pin comparison with the base, and its final netlist was proved equal
-to the RTL in the ``func`` mode (run r05).
+The figures of the clock, port and fill sections come from the views and the
+flow's extraction (run r08), not from sign-off's.
 
 Generated tables
 ================

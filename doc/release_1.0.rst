@@ -4,8 +4,9 @@ Akialoa-CTR release 1.0
 
 Release 1.0 hands the block ``akialoa_ctr`` to chip integration in two outlines built from one
 netlist: base (2,460 x 1,758 um) for the engineering run and narrow (2,460 x 1,548 um) for
-production. The RTL is frozen. Both layouts come from commit 673ff91 (run r08), and every figure
-below names the run that measured it.
+production. The RTL is frozen. Both layouts come from commit 673ff91 (run r08); ``make signoff``
+and ``signoff run --release`` were run on a clean checkout of commit b782426 (runs r11 and r12),
+and every figure below names the run that measured it.
 
 Views
 =====
@@ -71,16 +72,16 @@ Figures
      - 56,286
      - r10, r09
    * - DRC markers, LVS
-     - BASE_DRC
+     - 0 DRC markers, LVS clean
      - 0 DRC markers, LVS clean
      - r11, r09
    * - whole sign-off
-     - MAKE_SIGNOFF_BASE
      - SIGNOFF PASS, 31 checks
-     - r11, r09
+     - SIGNOFF PASS, 32 checks
+     - r11
    * - release run (``signoff run --release``)
-     - RELEASE_BASE
-     - RELEASE_NARROW
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 32 checks
      - r12
 
 Listed misses
@@ -99,3 +100,7 @@ Each of these is unmet or unchecked, and stands with its reason:
   APB access that lands one core cycle later within the allowed window, and a clock-gate enable
   held open, which changes power only (run r04).
 - The SRAMs are black boxes to DRC and LVS, and crossings are judged on structure only.
+- The release runs leave out the kit's extra DRC rules, as sign-off does at a release of over
+  10,000 cells; the whole runs of r11 included them and found no marker.
+- The clock, port and fill figures of the integration notes come from the views and the flow's
+  extraction (run r08), not from sign-off's.

@@ -62,21 +62,21 @@ detailed router's iterations and the flow's slack after the ECO stage:
 =======================================  ===================  ===================  ===================  ===================
 Figure                                   base, r04            base, r08            narrow, r05          narrow, r08
 =======================================  ===================  ===================  ===================  ===================
-Overflow, adjusted capacity (tracks)     2,295 on 1,103       4 on 4             1,688 on 1,028       6 on 6
-Overflow, full capacity (tracks)         0 to 11              0            0 to 20              0
-Worst gcell edge                         Metal2, 23/15       Metal3, 19/18           Metal2, 21/15     Metal2, 16/15
-Detailed-route iterations                10 to 17 (r03)       9            not recorded         7
-Detailed-route stage time                 92 to 116 s         76 s             not recorded         56 s
-Setup, func, slow (ns)                   +0.668 (sign-off)    +0.769           +0.757               +0.960
-Hold, func, fast (ns)                    +0.065 (sign-off)    +0.097            +0.100               +0.101
-Wire length (m)                          3.99 (sign-off)      4.73            not recorded         4.71
+Overflow, adjusted capacity (tracks)     2,295 on 1,103       4 on 4               1,688 on 1,028       6 on 6
+Overflow, full capacity (tracks)         0 to 11              0                    0 to 20              0
+Worst gcell edge                         Metal2, 23/15        Metal3, 19/18        Metal2, 21/15        Metal2, 16/15
+Detailed-route iterations                10 to 17 (r03)       9                    not recorded         7
+Detailed-route stage time                92 to 116 s          76 s                 not recorded         56 s
+Setup, func, slow (ns)                   +0.668 (sign-off)    +0.769               +0.757               +0.960
+Hold, func, fast (ns)                    +0.065 (sign-off)    +0.097               +0.100               +0.101
+Wire length (m)                          3.99 (sign-off)      4.73                 not recorded         4.71
 =======================================  ===================  ===================  ===================  ===================
 
 The r04 and r05 overflow is that of the router's final congestion report, from a rerun of their
 global route; their last iteration line gave 2,105 and 1,454 tracks. The r08 overflow is that of
 the stage's last route, after the hold repair; the first route of r08 had none in the base and 5
 tracks in the narrow outline. Slack and wire length of r08 are the flow's own after the ECO stage
-(the sign-off figures are in the r09 and r10 records); the r04 wire length is sign-off's, which
+(sign-off's figures of r09 and r10 are in r08_signoff_outlines.rst); the r04 wire length is sign-off's, which
 counts the routed wires alone. The full capacity is a range
 where a gcell edge is partly blocked. The pictures are in runs/: ``placement_*.png``,
 ``congestion_*.png`` and ``layout_*.png`` of each outline, drawn by ``make pictures``.

@@ -1,5 +1,5 @@
-r08 to r11: both outlines to sign-off
-=====================================
+r08 to r12: both outlines to sign-off and release
+=================================================
 
 After the congestion changes of r07, both outlines were built again, the narrow one from the
 base outline's stitched netlist, and each was given to its own sign-off configuration:
@@ -73,12 +73,82 @@ outline's whole run went on; its DRC is part of r11::
     SIGNOFF PARTIAL akialoa_ctr (not signed off): 29 passed; not applicable: frozen, levels,
     faults, record; not run: drc
 
-MAKE_SIGNOFF
+make signoff from a clean checkout (r11, commit b782426)
+--------------------------------------------------------
+
+A fresh clone of commit b782426 was built with ``make OUTLINE=base final views`` and
+``make OUTLINE=narrow final views`` (10 minutes), and ``make signoff`` then ran both whole
+sign-offs one after the other and the project's own checks on both outlines in 76 minutes. Both
+final DEFs were the same as those of r08 line for line, and ``record`` compared every figure of
+r09 and r10. The equivalence checker proved the two final netlists equal register by register
+with ``scan_en`` held at 0::
+
+    PASS  drc          3 of 3 items passed, 2329 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS akialoa_ctr: 31 passed; not applicable: frozen, levels, faults
+    STEP PASS signoff-base
+    PASS  frozen       2 of 2 items passed, 241 s
+    PASS  drc          3 of 3 items passed, 2141 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS akialoa_ctr_narrow: 32 passed; not applicable: levels, faults
+    STEP PASS signoff-narrow
+    STEP PASS equiv-outlines
+    PASS west: 136 pins, 136 with the same coordinates and layer
+    PASS east: 102 pins, 102 with the same coordinates and layer
+    PASS south: 115 pins, 115 with the same coordinates and layer
+    PASS north: 5 pins, must keep order and layer and move by -210.000 um in y only, 0 differences
+    STEP PASS pin-compare
+    STEP PASS scan-shift-base, reset-xcheck-base, floorplan-base, lef-keepout-base
+    STEP PASS scan-shift-narrow, reset-xcheck-narrow, floorplan-narrow, lef-keepout-narrow
+
+The scan shift simulation went through all twelve chains of each outline (561 flops in chains 0
+to 9, 562 in chain 10 and 73 in chain 11), and the floorplan check passed 25 items on each
+outline, its utilization against 41% and 47%. The DRC of r11 has no marker in either outline,
+so the N-well and Metal2 markers of r08a are gone.
+
+The project's own checks were seen to fail on damaged inputs on the r08 layout:
+``lef-keepout-fault`` on both outlines' LEF (a Metal2 obstruction drawn into the keep-out, and a
+pin moved into it) and ``equiv-outlines-fault`` (one gate input of the narrow netlist moved to
+another net: ``NOT-EQUIVALENT (exit 1)``).
+
+Release runs (r12, commit b782426)
+----------------------------------
+
+On the same clean checkout and build as r11, ``signoff run --release`` was run on each
+outline's configuration, one after the other. Sign-off leaves out the kit's extra DRC rules at a
+release of over 10,000 cells, which the whole runs of r11 had included::
+
+    PASS  drc          3 of 3 items passed, 583 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS akialoa_ctr: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS akialoa_ctr_narrow: 32 passed; not applicable: levels, faults
 
 Figures
 -------
 
-FIGURES
+Sign-off's figures of the two outlines (base from r10, narrow from r09), beside the base
+outline's earlier layout (r04):
+
+=======================================  ==================  ==================  ==================
+Figure                                   base, r04           base, r10           narrow, r09
+=======================================  ==================  ==================  ==================
+Setup slack, func, slow (ns)             +0.668              +0.760              +0.689
+Hold slack, func, fast (ns)              +0.065              +0.096              +0.049
+Setup slack, shift, slow (ns)            +2.846              +3.151              +3.717
+Clock latency, core_clk, slow (ns)       1.851               1.943               1.942
+Clock skew (ns)                          0.337               0.260               0.253
+Clock slew (ps)                          65                  64                  60
+Placed cells                             54,995              56,026              56,286
+Cell area (um2)                          850,562             851,864             852,656
+Wire length (mm)                         3,988               4,734               4,710
+Power, workload (mW)                     39.97               40.66               41.23
+Static IR drop                           0.195% (2.34 mV)    0.132% (1.58 mV)    0.236% (2.83 mV)
+DRC markers                              0                   in r11              0
+=======================================  ==================  ==================  ==================
+
+Against r04 the wire length grew by a fifth, with the logic now spread over the whole band, and
+the power by 1.7%. The narrow outline's drop is higher than the base's, well within the block's
+share of 1.5%; its cause was not analysed.
 
 What was not checked
 --------------------

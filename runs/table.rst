@@ -25,3 +25,5 @@ and area the standard-cell area without fill.
    r08, 673ff91, "clean build, both outlines, rows clear of SRAMs", "+0.769, +0.960", 0, "+0.097, +0.101", "4 and 6 tracks", 0, "851,766 and 852,558", r08_signoff_outlines.rst
    r09, 673ff91, "whole sign-off, narrow: SIGNOFF PASS", +0.689, 0, +0.049, "6 tracks", 0, "852,656", r08_signoff_outlines.rst
    r10, 673ff91, "sign-off but drc, base, --record", +0.760, 0, +0.096, "4 tracks", not run, "851,864", r08_signoff_outlines.rst
+   r11, b782426, "make signoff, clean checkout: SIGNOFF PASS, both outlines", "+0.760, +0.689", 0, "+0.096, +0.049", "4 and 6 tracks", 0, "851,864 and 852,656", r08_signoff_outlines.rst
+   r12, b782426, "signoff --release, both outlines: SIGNOFF PASS", "+0.760, +0.689", 0, "+0.096, +0.049", "4 and 6 tracks", 0, "851,864 and 852,656", r08_signoff_outlines.rst
