@@ -383,7 +383,65 @@ check.
 
 Clock gates are instances of ``ctr_clock_gate`` (sg13g2_slgcp_1) only, with
 their test enable SCE on ``scan_en``. They gate the map entries, the lane
-buffers, the read registers, the write words and the counters.
+buffers and their send registers, the read registers, the write words, the
+counters and, from release 1.1, the data path registers of S2 to S4.
+
+Release 1.1 gates the data path because the clock pins of flip-flops that hold
+their value were most of the block's power. In release 1.0 the flip-flops took
+57% of the workload's power and the clock trees 28%, and the registers of S1 to
+S5 were clocked in every cycle. Each group below has one enable, formed in its
+own cycle from registers of the stage before it, so no stage is added, the
+write latency stays at seven edges and the accumulate loop keeps its one-cycle
+add. The capture duty is the share of ``core_clk`` edges in the workload's
+traffic at which a register of the group takes a new value, measured on the
+release 1.0 RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - flip-flops
+     - capture duty
+     - gate and enable
+   * - S2 contribution etas and energies
+     - 400
+     - 72% a contribution
+     - one a lane, open while the lane is present; the lane's secondary share
+       shares it
+   * - S3 port etas and energies
+     - 480
+     - 61% a port
+     - one a bank, open while any S2 request names the bank
+   * - S4 drop register
+     - 40
+     - 0% in the workload
+     - one a bank, open on a drop or while the register is not zero
+   * - S4 tower pre-sums
+     - 640
+     - 55% a tower
+     - one a tower, open on a port hit or while the pre-sum is not zero
+   * - S5 tower sums
+     - 768
+     - 43% a tower
+     - one a tower, open on a load or while the pre-sum is not zero
+   * - lane buffers
+     - 1,536
+     - 57% a lane
+     - one a lane, open only at the load (see below)
+
+The pre-sum, sum and drop gates are exact. A closed gate only skips an edge at
+which the register would have taken the value that it already holds. The S2
+and S3 gates may leave a stale eta and energy behind a request or port valid
+that is 0, and nothing reads them there. The S2 request bits, the S3 port
+valids and request counts, the lane input registers and the stage control stay
+ungated, because they must clear in the idle cycle or have no earlier qualifier
+than the input pins.
+
+In release 1.0 each lane buffer shifted its 256 bits by 16 in every sending
+cycle. In 1.1 the buffer is written once a crossing and read in place by a
+4-bit beat count into a 16-bit output register, which drives ``out_data``. The
+lanes send the same values in the same cycles, and the lane buffer is clocked
+at 1 of 21 cycles at the nominal cadence instead of 16.
 
 The SRAM clock pins are planned about 0.5 ns ahead of the flip-flops. This
 helps the SRAM read path (A_CLK to A_DOUT is 5.3 ns at the slow corner and
@@ -662,7 +720,7 @@ Planned size
      - frame scheduler, reorder, 32 ``ctr_compress``, crossing register
      - 2,800
    * - ``ctr_lane_out`` (6)
-     - 256-bit lane buffer, 16-cycle send
+     - 256-bit lane buffer read in place, 16-cycle send
      - 3,200
    * - ``ctr_apb_regs``
      - APB4 completer, handshake to the core, registers, interrupt

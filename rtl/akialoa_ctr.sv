@@ -173,6 +173,7 @@ module akialoa_ctr #(
   ) split (
     .clock                (core_clk),
     .reset_n              (core_reset_n),
+    .scan_en              (scan_en),
     .energies             (energies),
     .cell_codes           (cell_codes),
     .cell_present         (cell_present),
@@ -212,6 +213,7 @@ module akialoa_ctr #(
   ) crossbar (
     .clock                (core_clk),
     .reset_n              (core_reset_n),
+    .scan_en              (scan_en),
     .contribution_banks   (contribution_banks),
     .contribution_etas    (contribution_etas),
     .contribution_energies(contribution_energies),

@@ -4,6 +4,7 @@ module ctr_crossbar #(
 ) (
   input  logic                          clock,
   input  logic                          reset_n,
+  input  logic                          scan_en,
   input  logic [CONTRIBUTIONS*8-1:0]    contribution_banks,
   input  logic [CONTRIBUTIONS*2-1:0]    contribution_etas,
   input  logic [CONTRIBUTIONS*18-1:0]   contribution_energies,
@@ -120,28 +121,65 @@ module ctr_crossbar #(
     assign request_count = {1'b0, lower_count} + {1'b0, upper_count};
 
     // S3 REGISTERS
+    // A port's eta and energy are read only while its valid is set. The bank's three pairs are
+    // clocked through one gate that opens when the bank has a request, taken from the S2
+    // request registers ahead of the grant logic. The valids and counts are clocked in every
+    // cycle.
+    logic port_clock;
+
+    ctr_clock_gate port_gate (
+      .clock      (clock),
+      .reset_n    (reset_n),
+      .enable     (|requests),
+      .scan_en    (scan_en),
+      .gated_clock(port_clock)
+    );
+
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         port_valid[3*bank +: 3] <= 3'd0;
-        port_etas[6*bank +: 6] <= 6'd0;
-        port_energies[54*bank +: 54] <= 54'd0;
         lower_count <= 4'd0;
         upper_count <= 4'd0;
       end else begin
         port_valid[3*bank +: 3] <= valid_next;
-        port_etas[6*bank +: 6] <= {eta_next[2], eta_next[1], eta_next[0]};
-        port_energies[54*bank +: 54] <= {energy_next[2], energy_next[1], energy_next[0]};
         lower_count <= lower_count_next;
         upper_count <= upper_count_next;
       end
     end
 
+    always_ff @(posedge port_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        port_etas[6*bank +: 6] <= 6'd0;
+        port_energies[54*bank +: 54] <= 54'd0;
+      end else begin
+        port_etas[6*bank +: 6] <= {eta_next[2], eta_next[1], eta_next[0]};
+        port_energies[54*bank +: 54] <= {energy_next[2], energy_next[1], energy_next[0]};
+      end
+    end
+
     // S4 DROP REGISTER
-    always_ff @(posedge clock or negedge reset_n) begin
+    // A cycle without a drop would capture zero, so the gate opens on a drop or to clear the
+    // last one, and the register holds what an ungated one would.
+    logic       drop_clock;
+    logic       dropping;
+    logic [4:0] drop_next;
+
+    assign dropping = request_count > 5'd3;
+    assign drop_next = dropping ? request_count - 5'd3 : 5'd0;
+
+    ctr_clock_gate drop_gate (
+      .clock      (clock),
+      .reset_n    (reset_n),
+      .enable     (dropping | (drop_counts[5*bank +: 5] != 5'd0)),
+      .scan_en    (scan_en),
+      .gated_clock(drop_clock)
+    );
+
+    always_ff @(posedge drop_clock or negedge reset_n) begin
       if (!reset_n) begin
         drop_counts[5*bank +: 5] <= 5'd0;
       end else begin
-        drop_counts[5*bank +: 5] <= (request_count > 5'd3) ? request_count - 5'd3 : 5'd0;
+        drop_counts[5*bank +: 5] <= drop_next;
       end
     end
   end

@@ -9,35 +9,56 @@ module ctr_lane_out (
   output logic [15:0]  out_data
 );
 
+  // BUFFER
+  // The buffer is written once a crossing and read in place by the beat count, so its 256
+  // flip-flops are clocked only at the load and not in each of the 16 sending cycles.
   logic         buffer_clock;
   logic [255:0] buffer;
-  logic [3:0]   beat;
 
   ctr_clock_gate buffer_gate (
     .clock      (clock),
     .reset_n    (reset_n),
-    .enable     (load | out_valid),
+    .enable     (load),
     .scan_en    (scan_en),
     .gated_clock(buffer_clock)
   );
 
-  // Zeros are shifted in behind the towers, so the lane reads 0 whenever it is idle.
   always_ff @(posedge buffer_clock or negedge reset_n) begin
     if (!reset_n) begin
       buffer <= 256'd0;
-      beat <= 4'd0;
-      out_valid <= 1'b0;
-    end else if (load) begin
-      buffer <= crossing_towers;
-      beat <= 4'd0;
-      out_valid <= 1'b1;
     end else begin
-      buffer <= {16'd0, buffer[255:16]};
-      beat <= beat + 4'd1;
-      out_valid <= beat != 4'd15;
+      buffer <= crossing_towers;
     end
   end
 
-  assign out_data = buffer[15:0];
+  // SEND
+  // The beat count names the next 16 bits to send. The output register takes 0 after the last
+  // beat, so the lane reads 0 whenever it is idle.
+  logic       send_clock;
+  logic [3:0] beat;
+
+  ctr_clock_gate send_gate (
+    .clock      (clock),
+    .reset_n    (reset_n),
+    .enable     (load | out_valid),
+    .scan_en    (scan_en),
+    .gated_clock(send_clock)
+  );
+
+  always_ff @(posedge send_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      beat <= 4'd0;
+      out_valid <= 1'b0;
+      out_data <= 16'd0;
+    end else if (load) begin
+      beat <= 4'd1;
+      out_valid <= 1'b1;
+      out_data <= crossing_towers[15:0];
+    end else begin
+      beat <= beat + 4'd1;
+      out_valid <= beat != 4'd0;
+      out_data <= (beat != 4'd0) ? buffer[16*beat +: 16] : 16'd0;
+    end
+  end
 
 endmodule

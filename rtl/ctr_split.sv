@@ -5,6 +5,7 @@ module ctr_split #(
 ) (
   input  logic                          clock,
   input  logic                          reset_n,
+  input  logic                          scan_en,
   input  logic [287:0]                  energies,              // cell c at [18c+17:18c]
   input  logic [111:0]                  cell_codes,            // cell c at [7c+6:7c]
   input  logic [15:0]                   cell_present,
@@ -91,6 +92,31 @@ module ctr_split #(
   end
 
   // S2 REGISTERS
+  // A contribution's eta and energy are read only while its bank request is set. Each lane's
+  // two cells and its secondary share are clocked through one gate that opens when the lane is
+  // present. The two cells of a lane are present together. The requests are clocked in every
+  // cycle.
+  logic [CONTRIBUTIONS-1:0] share_clocks;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : lane_gates
+    logic lane_clock;
+
+    ctr_clock_gate share_gate (
+      .clock      (clock),
+      .reset_n    (reset_n),
+      .enable     (cell_present[2*lane]),
+      .scan_en    (scan_en),
+      .gated_clock(lane_clock)
+    );
+
+    assign share_clocks[2*lane] = lane_clock;
+    assign share_clocks[2*lane+1] = lane_clock;
+
+    if (lane < SPLIT_CAPABLE) begin : second_clock
+      assign share_clocks[16 + lane] = lane_clock;
+    end
+  end
+
   for (genvar index = 0; index < CONTRIBUTIONS; index++) begin : contributions
     logic [2:0] bank;
     logic [7:0] request;
@@ -101,10 +127,16 @@ module ctr_split #(
     always_ff @(posedge clock or negedge reset_n) begin
       if (!reset_n) begin
         contribution_banks[8*index +: 8] <= 8'd0;
+      end else begin
+        contribution_banks[8*index +: 8] <= request;
+      end
+    end
+
+    always_ff @(posedge share_clocks[index] or negedge reset_n) begin
+      if (!reset_n) begin
         contribution_etas[2*index +: 2] <= 2'd0;
         contribution_energies[18*index +: 18] <= 18'd0;
       end else begin
-        contribution_banks[8*index +: 8] <= request;
         contribution_etas[2*index +: 2] <= tower[index][4:3];
         contribution_energies[18*index +: 18] <= share[index];
       end
