@@ -20,6 +20,22 @@ reason = "the narrow outline carries the base outline's netlist into a die 210 u
 figure = "die_area_um2"
 max = 3808080.0
 
+# POWER
+# Power is taken over the workload run's traffic, from the first to the last core_clk edge at
+# which every lane is valid (6,475.8 and 16,597.5 ns, from flow/capture_duty.py). The run is
+# fixed by the locked testbench, so the window holds for every netlist. Outside it the run
+# writes the map, waits for the lanes to drain and reads registers, with the lanes idle.
+[power]
+workload = "test=workload"
+from_ns = 6475
+to_ns = 16598
+
+# Release 1.0 (commit 03c3df9) drew 56.100 mW over the same window in this outline. Release 1.1
+# recovers at least 10% of it.
+[[goal]]
+figure = "power_mw"
+max = 50.49
+
 # COMMITTED VIEWS
 # Written by make OUTLINE=narrow views and copied by views-commit.
 [[rebuilt]]
