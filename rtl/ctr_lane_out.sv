@@ -10,10 +10,11 @@ module ctr_lane_out (
 );
 
   // BUFFER
-  // The buffer is written once a crossing and read in place by the beat count, so its 256
-  // flip-flops are clocked only at the load and not in each of the 16 sending cycles.
+  // The buffer is written once a crossing and read in place by the beat count, so its
+  // flip-flops are clocked only at the load and not in each of the 16 sending cycles. The first
+  // 16 bits go straight to the output register and are not kept.
   logic         buffer_clock;
-  logic [255:0] buffer;
+  logic [239:0] buffer;
 
   ctr_clock_gate buffer_gate (
     .clock      (clock),
@@ -25,9 +26,9 @@ module ctr_lane_out (
 
   always_ff @(posedge buffer_clock or negedge reset_n) begin
     if (!reset_n) begin
-      buffer <= 256'd0;
+      buffer <= 240'd0;
     end else begin
-      buffer <= crossing_towers;
+      buffer <= crossing_towers[255:16];
     end
   end
 
@@ -57,7 +58,7 @@ module ctr_lane_out (
     end else begin
       beat <= beat + 4'd1;
       out_valid <= beat != 4'd0;
-      out_data <= (beat != 4'd0) ? buffer[16*beat +: 16] : 16'd0;
+      out_data <= (beat != 4'd0) ? buffer[16*(beat-4'd1) +: 16] : 16'd0;
     end
   end
 
