@@ -6,8 +6,11 @@ set block [ord::get_db_block]
 
 # CLOCK TREES
 # The kit's fanout limit of 8 binds the leaves too. The skew bound keeps the tree builder from
-# spending skew on data paths, since the port budgets count from the mean arrival.
-clock_tree_synthesis -sink_clustering_size $max_fanout -sink_clustering_max_diameter 60 -max_skew 0.15
+# spending skew on data paths, since the port budgets count from the mean arrival. The flip-flops
+# are spread at the placement's low density, so clusters of 60 um held 2.9 clock pins on average
+# and the upper levels drove long wires to about 2,100 leaves. Clusters of 120 um need about a
+# third fewer tree cells, and each gate's registers still form their own clusters below it.
+clock_tree_synthesis -sink_clustering_size $max_fanout -sink_clustering_max_diameter 120 -max_skew 0.15
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 
@@ -81,8 +84,18 @@ proc hang {leaf net location master} {
     if {[[$leaf getMaster] getName] ne $master} { $leaf swapMaster [[ord::get_db] findMaster $master] }
 }
 
+# Taps are sought on the SRAM's own branch and on every other net of the ungated core_clk tree
+# near it. A finer tree can leave no ancestor of the SRAM leaf with room under the fanout limit.
+set tree_taps {}
+foreach item [tree_nets [[$block findBTerm core_clk] getNet] 0] {
+    lassign $item net parity
+    if {$parity == 0 && [driver_pin $net] ne ""} { lappend tree_taps $net }
+}
+puts "core_clk tree: [llength $tree_taps] nets that can take an SRAM leaf"
+
 set kept {}
 for {set round 0} {$round < 4} {incr round} {
+    set arrivals {}
     dict for {leaf item} $leaves {
         lassign $item sram nets
         set clock_pin [pin_name [$sram findITerm A_CLK]]
@@ -95,11 +108,18 @@ for {set round 0} {$round < 4} {incr round} {
         set input [$leaf findITerm A]
         set delay [expr {[clock_arrival $clock_pin func_slow] - [clock_arrival [pin_name $input] func_slow]}]
         set best ""
-        foreach net $nets {
+        foreach net [lsort -unique [concat $nets $tree_taps]] {
             set driver [driver_pin $net]
             if {$driver eq ""} continue
             if {$net ne [$input getNet] && ![tap_allowed $net $driver [$sram findITerm A_CLK]]} continue
-            set error [expr {abs($flop_latency - $target_offset - $delay - [clock_arrival [pin_name $driver] func_slow])}]
+            set driver_name [pin_name $driver]
+            # A net that the timer gives no rising core_clk arrival cannot be judged as a tap.
+            if {![dict exists $arrivals $driver_name]} {
+                if {[catch {clock_arrival $driver_name func_slow} arrival]} { set arrival "" }
+                dict set arrivals $driver_name $arrival
+            }
+            if {[dict get $arrivals $driver_name] eq ""} continue
+            set error [expr {abs($flop_latency - $target_offset - $delay - [dict get $arrivals $driver_name])}]
             if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net $driver] }
         }
         lassign $best error net driver
@@ -144,7 +164,9 @@ estimate_parasitics -placement
 repair_design
 
 # TIMING REPAIR
-repair_timing -setup -setup_margin 0.05
+# The gated branches reach their registers up to 0.26 ns before the ungated registers that feed
+# them, so setup is repaired here with a margin, while the cells can still move freely.
+repair_timing -setup -setup_margin 0.25
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

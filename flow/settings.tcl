@@ -58,9 +58,11 @@ set keepout_margin 2.0
 # Behind the clock tree hold is repaired with a margin, and on the routed database setup too,
 # because sign-off reads the slow corner with 12% more wire capacitance than the flow's nominal
 # extraction and the fast corner with 12% less. The setup margin covers the longest wires, such
-# as the SRAM parity select that crosses the die.
+# as the SRAM parity select that crosses the die. The chip's fill may add 10% to the capacitance
+# of the signal nets, and with the gated branches of release 1.1 a margin of 0.3 ns left 0.07 ns
+# of that (run r15), so the routed database is repaired to 0.55 ns.
 set hold_margin 0.05
-set setup_margin 0.3
+set setup_margin 0.55
 
 # SCAN
 # Chains 0 to 10 take the core_clk flops and chain 11 the apb_clk ones. The first stage of a
