@@ -24,6 +24,35 @@ proc limit_ratio {kind} {
     error "no $kind check in the report"
 }
 
+# PARASITICS
+# Setup is judged and repaired on the extracted capacitance times 1.232: sign-off reads the slow
+# corner with 1.12 times the nominal capacitance, and the chip's fill may add 10% to that. A
+# weak cell on a long wire loses far more than the nominal margin there (0.87 ns on one S3
+# path of the narrow outline, run r16). Hold is judged on the nominal extraction.
+set setup_cap_scale 1.232
+proc extract {} {
+    set work $::env(STAGE_DIR)/parasitics
+    file mkdir $work
+    extract_parasitics -ext_model_file $::rules
+    write_spef $work/nominal.spef
+    set source [open $work/nominal.spef]
+    set target [open $work/late.spef w]
+    set unit ""
+    while {[gets $source line] >= 0} {
+        if {[regexp {^\*C_UNIT (\S+) PF$} $line -> unit]} {
+            puts $target [format "*C_UNIT %.4f PF" [expr {$unit * $::setup_cap_scale}]]
+            break
+        }
+        puts $target $line
+    }
+    if {$unit eq ""} { error "the SPEF has no *C_UNIT line" }
+    fcopy $source $target
+    close $source
+    close $target
+    read_spef -min $work/nominal.spef
+    read_spef -max $work/late.spef
+}
+
 # FAILURES ON THE ROUTED DATABASE
 proc failures {} {
     set setup [sta::worst_slack_cmd max]
@@ -46,7 +75,7 @@ proc save {} {
 }
 
 save
-extract_parasitics -for_timing -ext_model_file $rules
+extract
 set round 0
 set file [open $reports/eco.rpt w]
 set failing [failures]
@@ -78,7 +107,7 @@ while {$failing && $round < 2} {
     filler_placement $fill_cells
     global_connect
     save
-    extract_parasitics -for_timing -ext_model_file $rules
+    extract
     set failing [failures]
     puts $file "after round $round: [expr {$failing ? "fails setup, hold or the limits" : "meets setup, hold and the limits"}]"
 }

@@ -55,14 +55,12 @@ set keepout {0 0 540 385}
 set keepout_margin 2.0
 
 # TIMING REPAIR
-# Behind the clock tree hold is repaired with a margin, and on the routed database setup too,
-# because sign-off reads the slow corner with 12% more wire capacitance than the flow's nominal
-# extraction and the fast corner with 12% less. The setup margin covers the longest wires, such
-# as the SRAM parity select that crosses the die. The chip's fill may add 10% to the capacitance
-# of the signal nets, and with the gated branches of release 1.1 a margin of 0.3 ns left 0.07 ns
-# of that (run r15), so the routed database is repaired to 0.55 ns.
+# Behind the clock tree hold is repaired with a margin, and on the routed database setup too.
+# The routed database is timed for setup with the capacitance that sign-off's slow corner and the
+# chip's fill may reach (flow/eco.tcl), and repaired to a margin on that. Hold is repaired on the
+# nominal extraction, which sign-off's fast corner reads 12% lower.
 set hold_margin 0.05
-set setup_margin 0.55
+set setup_margin 0.1
 
 # SCAN
 # Chains 0 to 10 take the core_clk flops and chain 11 the apb_clk ones. The first stage of a
