@@ -27,3 +27,7 @@ and area the standard-cell area without fill.
    r10, 673ff91, "sign-off but drc, base, --record", +0.760, 0, +0.096, "4 tracks", not run, "851,864", r08_signoff_outlines.rst
    r11, b782426, "make signoff, clean checkout: SIGNOFF PASS, both outlines", "+0.760, +0.689", 0, "+0.096, +0.049", "4 and 6 tracks", 0, "851,864 and 852,656", r08_signoff_outlines.rst
    r12, b782426, "signoff --release, both outlines: SIGNOFF PASS", "+0.760, +0.689", 0, "+0.096, +0.049", "4 and 6 tracks", 0, "851,864 and 852,656", r08_signoff_outlines.rst
+   r13, 03c3df9, "power of release 1.0, window and whole run, both outlines", "+0.760, +0.689", 0, "+0.092, +0.049", "4 and 6 tracks", 0, "851,864 and 852,656", r13_power_before.rst
+   r14, 8055352, "function checks on each gated RTL", n/a, n/a, n/a, n/a, n/a, n/a, r15_gating_layout.rst
+   r15, f25187b, "clock tree and repair margins, five base layouts to views", "+0.213 to +0.477", 0, not timed, "294 to 343 tracks (c to e)", n/a, n/a, r15_gating_layout.rst
+   r16, 6703805, "both outlines; base whole sign-off: SIGNOFF PASS", "+0.401, +0.521", 0, "+0.114, +0.125", "1,096 and 202 tracks", 0, "859,733 and 849,740", r16_release_1_1.rst
