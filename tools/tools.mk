@@ -33,3 +33,7 @@ SIM_CHECK_OPTIONS = -nospecify --threads $(CHECK_THREADS) --build-threads $(CHEC
 
 # Equivalence of a layout netlist with the RTL, functional mode.
 EQUIV_RUN = tools/eqcheck/run
+
+# The simulator's option that writes a VCD of the whole design, for the capture duty of the
+# register groups.
+SIM_VCD = -vcd
