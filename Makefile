@@ -135,6 +135,7 @@ final: $(BUILD)/final/$(TOP).gds $(BUILD)/final/layout.png
 include flow/views.mk
 include checks/views.mk
 include flow/pictures.mk
+include flow/power.mk
 
 # SIGN-OFF
 # Every stage is rebuilt where its inputs changed by content, so the tree equals one built from a

@@ -1,14 +1,4 @@
 #!/usr/bin/env python3
-"""Capture duty of the core's register groups over the workload's traffic window.
-
-Reads a VCD of the workload run on the RTL. The traffic window runs from the first core_clk
-edge at which every in_valid bit is set to the last such edge. At each core_clk edge in the
-window a register captures when its value after the edge differs from its value before it. For
-each group the table gives the share of edges at which at least one register of an enable unit
-captures, averaged over the units, and the share of edges at which any register of the group
-captures. The clock gates' enables are read the same way, as the share of edges with the
-enable high.
-"""
 import argparse
 import re
 import sys
@@ -176,7 +166,8 @@ def main():
         if len(samples) < 3:
             raise Unreadable("fewer than three core_clk edges in the VCD")
 
-        # the traffic window: edges at which the lanes driven before them are all valid
+        # The traffic window runs from the first to the last edge with every lane valid. A
+        # register captures at an edge when its value after the edge differs from the one before.
         full = [index for index, (_, snapshot) in enumerate(samples)
                 if to_int(snapshot.get(valid[0]) or "x") == 0xFF]
         if not full:

@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Groups sign-off's per-instance power table by cell class and by unit.
-
-Registers, clock gates and SRAMs carry their unit in their names. Synthesized logic and the
-cells that layout added do not, so each of them is shared out over the units of the named cells
-that it drives, directly or through other unnamed cells, in proportion to their number. Clock
-tree cells are thereby charged to the units whose registers they clock.
-"""
 import argparse
 import collections
 import re
@@ -76,7 +69,6 @@ def read_table(path):
 
 
 def read_netlist(path):
-    """Instances with their master, and for each net the instances that it drives."""
     text = open(path).read()
     text = re.sub(r"//.*", "", text)
     masters = {}
@@ -101,8 +93,10 @@ def read_netlist(path):
     return masters, drives, loads
 
 
+# Registers, clock gates and SRAMs carry their unit in their names. Synthesized logic and the
+# cells that layout added do not, so each is shared out over the units of the named cells that it
+# drives, directly or through other unnamed cells. The clock tree goes to the units it clocks.
 def share_units(masters, drives, loads):
-    """A fraction of each unit for every instance."""
     shares = {}
     for name in masters:
         unit = named_unit(name)
