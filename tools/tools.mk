@@ -34,6 +34,7 @@ SIM_CHECK_OPTIONS = -nospecify --threads $(CHECK_THREADS) --build-threads $(CHEC
 # Equivalence of a layout netlist with the RTL, functional mode.
 EQUIV_RUN = tools/eqcheck/run
 
-# The simulator's option that writes a VCD of the whole design, for the capture duty of the
-# register groups.
+# The workload run of the testbench on the RTL, and the option that writes a VCD of the whole
+# design, for the capture duty of the register groups.
+SIM_WORKLOAD = $(SIM) --top akialoa_ctr_tb --timescale 1ns/1ps --threads $(CHECK_THREADS)
 SIM_VCD = -vcd
