@@ -11,7 +11,7 @@ SIM_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_MODELS)/sg
 
 $(POWER_DIR)/workload.vcd: $(RTL_LIST) $(RTL_FILES) model/ctr_model.sv tb/akialoa_ctr_tb.sv
 	@mkdir -p $(@D)
-	$(SIM) --top akialoa_ctr_tb --timescale 1ns/1ps --threads $(CHECK_THREADS) $(SIM_MODELS) $(RTL_FILES) \
+	$(SIM_WORKLOAD) $(SIM_MODELS) $(RTL_FILES) \
 	    model/ctr_model.sv tb/akialoa_ctr_tb.sv +test=workload +period_ns=7.1286 $(SIM_VCD) $@ > $(@D)/workload.log 2>&1 \
 	    || { tail -5 $(@D)/workload.log; rm -f $@; exit 1; }
 	@grep -q '^BENCH PASS' $(@D)/workload.log || { echo "the workload run did not pass"; rm -f $@; exit 1; }
