@@ -34,18 +34,18 @@ Power by cell class
 cell that drives another tree cell counts as an upper level, the rest as leaves. Figures in mW,
 typical corner:
 
-=============================  =======  ========================  ========================
-class                          cells    base, window (whole run)  narrow, window (whole run)
-=============================  =======  ========================  ========================
-flip-flops                     6,245    28.649 (23.325)           28.830 (23.419)
-clock tree, leaves             2,127    6.643 (5.995)             7.380 (6.368)
-clock tree, upper levels       572      6.089 (5.191)             6.141 (5.247)
-clock gates                    81       0.227 (0.201)             0.228 (0.202)
-SRAMs                          16       5.844 (2.022)             5.841 (2.021)
-data buffers and inverters     15,583   4.935 (2.552)             5.070 (2.622)
-other logic                    30,655   2.658 (1.375)             2.610 (1.350)
-all                                     55.045 (40.661)           56.100 (41.229)
-=============================  =======  ========================  ========================
+==========================  ======  ========================  ==========================
+class                       cells   base, window (whole run)  narrow, window (whole run)
+==========================  ======  ========================  ==========================
+flip-flops                  6,245   28.649 (23.325)           28.830 (23.419)
+clock tree, leaves          2,127   6.643 (5.995)             7.380 (6.368)
+clock tree, upper levels    572     6.089 (5.191)             6.141 (5.247)
+clock gates                 81      0.227 (0.201)             0.228 (0.202)
+SRAMs                       16      5.844 (2.022)             5.841 (2.021)
+data buffers and inverters  15,583  4.935 (2.552)             5.070 (2.622)
+other logic                 30,655  2.658 (1.375)             2.610 (1.350)
+all                                 55.045 (40.661)           56.100 (41.229)
+==========================  ======  ========================  ==========================
 
 The narrow outline has 2,079 leaves and 512 upper cells. In the base window the flip-flops'
 power is 27.067 mW internal (clock pin) and 1.578 mW switching. The clock tree splits into
@@ -59,20 +59,20 @@ Power by unit
 Unnamed cells (synthesized logic, buffers and the clock tree) are shared out over the units of
 the registers that they drive. Base outline, window, mW:
 
-==============  =========  ==========  =======  =======  ======
-unit            flip-flops clock tree  buffers  logic    total
-==============  =========  ==========  =======  =======  ======
-accum_bank      9.978      4.350       0.864    0.879    16.112
-lane_out        6.653      2.753       0.620    0.174    10.233
-crossbar        4.332      1.583       2.168    0.717    8.799
-sram_pair       0.897      1.015       0.126    0.032    7.940
-split           4.154      1.321       0.384    0.679    6.537
-lane_in         1.124      0.302       0.161    0.014    1.601
-readout         0.843      0.504       0.106    0.146    1.602
-apb_regs        0.406      0.347       0.010    0.006    0.790
-tower_map       0.022      0.306       0.002    0.002    0.432
-stage_control   0.224      0.112       0.007    0.001    0.345
-==============  =========  ==========  =======  =======  ======
+=============  ==========  ==========  =======  =====  ======
+unit           flip-flops  clock tree  buffers  logic  total
+=============  ==========  ==========  =======  =====  ======
+accum_bank     9.978       4.350       0.864    0.879  16.112
+lane_out       6.653       2.753       0.620    0.174  10.233
+crossbar       4.332       1.583       2.168    0.717  8.799
+sram_pair      0.897       1.015       0.126    0.032  7.940
+split          4.154       1.321       0.384    0.679  6.537
+lane_in        1.124       0.302       0.161    0.014  1.601
+readout        0.843       0.504       0.106    0.146  1.602
+apb_regs       0.406       0.347       0.010    0.006  0.790
+tower_map      0.022       0.306       0.002    0.002  0.432
+stage_control  0.224       0.112       0.007    0.001  0.345
+=============  ==========  ==========  =======  =====  ======
 
 The SRAMs' 5.844 mW is in ``sram_pair``'s total. The narrow outline's window has the same order
 (accum_bank 16.453, lane_out 10.887, crossbar 8.907 mW).
@@ -85,22 +85,22 @@ the window at which a register takes a new value. The unit duty is the mean over
 natural enable units, the any duty the share of edges at which any register of the group
 changes. Release 1.0 RTL:
 
-===============================  ==========  =============  =========  ========
-group                            flip-flops  unit           unit duty  any duty
-===============================  ==========  =============  =========  ========
-lane input codes                 112         lane           76.0%      76.4%
-split energies                   360         contribution   71.9%      76.4%
-split etas                       40          contribution   64.5%      64.5%
-split requests                   160         contribution   25.8%      75.3%
-crossbar port energies and etas  480         port           60.9%      75.2%
-crossbar port valids             24          bank           34.9%      75.2%
-crossbar request counts          64          bank           34.9%      75.2%
-crossbar drop counts             40          bank           0.0%       0.0%
-tower pre-sums                   640         tower          54.5%      75.2%
-tower sums                       768         tower          43.4%      64.4%
-lane buffers                     1,536       lane           57.0%      70.4%
-stage control                    34          block          75.6%      75.6%
-===============================  ==========  =============  =========  ========
+===============================  ==========  ============  =========  ========
+group                            flip-flops  unit          unit duty  any duty
+===============================  ==========  ============  =========  ========
+lane input codes                 112         lane          76.0%      76.4%
+split energies                   360         contribution  71.9%      76.4%
+split etas                       40          contribution  64.5%      64.5%
+split requests                   160         contribution  25.8%      75.3%
+crossbar port energies and etas  480         port          60.9%      75.2%
+crossbar port valids             24          bank          34.9%      75.2%
+crossbar request counts          64          bank          34.9%      75.2%
+crossbar drop counts             40          bank          0.0%       0.0%
+tower pre-sums                   640         tower         54.5%      75.2%
+tower sums                       768         tower         43.4%      64.4%
+lane buffers                     1,536       lane          57.0%      70.4%
+stage control                    34          block         75.6%      75.6%
+===============================  ==========  ============  =========  ========
 
 Every group but the lane buffers was clocked at every edge, and the lane buffers at every
 sending edge. A flip-flop clocked at every edge cost 6.2 to 7.5 uW in the window, and one of the

@@ -9,23 +9,25 @@ its own, before it was laid out::
 
     signoff run signoff/akialoa_ctr.toml --only design,bench,coverage,mutants -j 6 --out build/signoff/func-gated3
 
-=====================================  ==========  =========  ==========  =========  ==========
-RTL                                    bench       lines      branches    mutants    control
-=====================================  ==========  =========  ==========  =========  ==========
-release 1.0 (r10)                      15 of 15    100%       98.7%       28 of 30   18 of 20
-gates, 1.0 lane buffer (func-gated)    15 of 15    100%       98.8%       29 of 30   19 of 20
-gates and lane buffer read in place    15 of 15    100%       98.8%       29 of 30   19 of 20
-  (func-gated3, commit 576c6f2)
-240-bit lane buffer (func-gated4,      15 of 15    100%       98.8%       29 of 30   18 of 20
-  commit 8055352)
-=====================================  ==========  =========  ==========  =========  ==========
+============================  ========  =====  ========  ========  ========
+RTL                           bench     lines  branches  mutants   control
+============================  ========  =====  ========  ========  ========
+release 1.0 (r10)             15 of 15  100%   98.7%     28 of 30  18 of 20
+first gates (func-gated)      15 of 15  100%   98.8%     29 of 30  19 of 20
+final gates (func-gated3)     15 of 15  100%   98.8%     29 of 30  19 of 20
+240-bit buffer (func-gated4)  15 of 15  100%   98.8%     29 of 30  18 of 20
+============================  ========  =====  ========  ========  ========
+
+The first gates had the 1.0 lane buffer. func-gated3 ran on commit 576c6f2, with the lane
+buffers read in place, and func-gated4 on commit 8055352.
 
 The survivors are those of release 1.0: ``lane_in.codes_s1`` without its reset (the codes are
 read only behind a registered valid) and an inverted acknowledge term of the APB access state.
 In func-gated4 a third one, a stuck read select of one SRAM of bank 4, stayed a survivor where
-the earlier runs had set it aside by the RAM rule. That rule's analysis is bounded in time, and
-this run shared the machine with two layouts. No mutant of a new gate or of the new lane logic
-survived in any run. The testbench is the locked one and was not changed.
+the earlier runs had set it aside by the RAM rule. Its proof ended with "Property proved" after
+10 s in func-gated3 and was still searching when its time ran out in func-gated4, which shared
+the machine with two layouts. The whole sign-off of r16 gave the same survivor. No mutant of a
+new gate or of the new lane logic survived in any run. The testbench is the locked one and was not changed.
 
 An independent reading of the gated RTL against the requirements and the plan reported five
 findings (rows R21 to R25 of the review table). Two changed the RTL before layout: the S3 gates
@@ -42,24 +44,22 @@ the clock tree on, built with 4 threads in folders of their own. Power is sign-o
 traffic window. Slack and the fill margin are from the views' extraction at the slow corner
 (``make integration``), whose figures release 1.0 gave as +0.647 ns and +0.355 ns.
 
-===================================  ========  ======  ========  =======  =======  ==========
-layout                               tree      leaves  power     setup    fill     SRAMs ahead
-                                     cells             (mW)      (ns)     10%      (ns)
-===================================  ========  ======  ========  =======  =======  ==========
-release 1.0 (r13)                    2,678     2,119   55.045    +0.647   +0.355   0.549-0.700
-a: first gates, 1.0 lane buffer,     2,891     2,255   47.539    n/a      n/a      -0.155 for
-   60 um clusters, taps on own branch                                              bank 0
-b: final gates, lane buffer read     2,515     1,902   41.036    +0.213   -0.033   0.522-0.710
-   in place, wider tap search
-c: as b, 120 um clusters             1,844     1,284   40.280    +0.274   +0.068   0.540-0.748
-d: as b, routed repair margin 0.55   2,515     1,902   n/a       +0.467   +0.247   n/a
-e: as d, repair margin 0.25 behind   2,515     1,902   n/a       +0.477   +0.317   n/a
-   the tree
-===================================  ========  ======  ========  =======  =======  ==========
+=================================  =====  ======  ======  ======  ======  ===============
+layout                             tree   leaves  power   setup   fill    SRAMs ahead
+..                                 cells          (mW)    (ns)    10%     (ns)
+=================================  =====  ======  ======  ======  ======  ===============
+release 1.0 (r13)                  2,678  2,119   55.045  +0.647  +0.355  0.549-0.700
+a: first gates, 1.0 lane buffer    2,891  2,255   47.539  n/a     n/a     -0.155 (bank 0)
+b: final RTL, wider tap search     2,515  1,902   41.036  +0.213  -0.033  0.522-0.710
+c: b with 120 um clusters          1,844  1,284   40.280  +0.274  +0.068  0.540-0.748
+d: b, routed repair margin 0.55    2,515  1,902   n/a     +0.467  +0.247  n/a
+e: d, tree repair margin 0.25      2,515  1,902   n/a     +0.477  +0.317  n/a
+=================================  =====  ======  ======  ======  ======  ===============
 
 Tree cells and leaves are the tree builder's counts for ``core_clk``.
 
-In layout a the gates added 116 subtrees, and the offset loop of the SRAM clocks found no tap:
+Layout a had the first gates, 60 um clusters and SRAM taps on each leaf's own branch only. Its
+116 new subtrees left the offset loop of the SRAM clocks no tap:
 its candidates were the nets on each SRAM leaf's own branch, and none had room under the fanout
 limit, so banks 0 and 2 were clocked 0.155 and 0.082 ns after the flip-flops and bank 0's read
 became the worst path. The loop now also takes every ungated net of the tree within 550 um of

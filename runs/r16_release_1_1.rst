@@ -35,48 +35,46 @@ Sign-off's power at the typical corner, in mW. The window is the workload's traf
 and the whole run is the same workload from start to end, measured with a copy of each
 configuration that has no window. Release 1.0 is commit 03c3df9 (r13).
 
-==============================  ==========  ==========  ==========  ==========
-figure                          base 1.0    base 1.1    narrow 1.0  narrow 1.1
-==============================  ==========  ==========  ==========  ==========
-window                          55.045      40.627      56.100      40.293
-change in the window                        -26.2%                  -28.2%
-goal (90% of 1.0)                           49.54                   50.49
-whole run                       40.661      24.127      41.229      24.020
-change over the whole run                   -40.7%                  -41.7%
-==============================  ==========  ==========  ==========  ==========
+=========================  ========  ========  ==========  ==========
+figure                     base 1.0  base 1.1  narrow 1.0  narrow 1.1
+=========================  ========  ========  ==========  ==========
+window                     55.045    40.627    56.100      40.293
+change in the window                 -26.2%                -28.2%
+goal (90% of 1.0)                    49.54                 50.49
+whole run                  40.661    24.127    41.229      24.020
+change over the whole run            -40.7%                -41.7%
+=========================  ========  ========  ==========  ==========
 
 By cell class, base outline, window:
 
-==========================  =====  ======  =============  =====  ======  =============
-class                       1.0                           1.1
---------------------------  ----------------------------  ----------------------------
-..                          cells  mW      int. / switch  cells  mW      int. / switch
-==========================  =====  ======  =============  =====  ======  =============
-flip-flops                  6,245  28.649  27.07 / 1.58   6,245  17.260  15.95 / 1.31
-clock tree, leaves          2,127  6.643   2.65 / 3.99    1,303  4.680   2.32 / 2.36
-clock tree, upper levels    572    6.089   2.24 / 3.85    422    4.443   1.82 / 2.62
-clock gates                 81     0.227   0.21 / 0.02    175    0.678   0.61 / 0.07
-SRAMs                       16     5.844   5.82 / 0.02    16     5.848   5.82 / 0.02
-data buffers and inverters  15,583 4.935   0.80 / 4.14    16,341 4.914   0.74 / 4.18
-other logic                 30,655 2.658   0.87 / 1.78    30,476 2.804   0.87 / 1.93
-==========================  =====  ======  =============  =====  ======  =============
+==========================  =========  ======  ============  =========  ======  ============
+class                       cells 1.0  mW 1.0  int. / sw.    cells 1.1  mW 1.1  int. / sw.
+==========================  =========  ======  ============  =========  ======  ============
+flip-flops                  6,245      28.649  27.07 / 1.58  6,245      17.260  15.95 / 1.31
+clock tree, leaves          2,127      6.643   2.65 / 3.99   1,303      4.680   2.32 / 2.36
+clock tree, upper levels    572        6.089   2.24 / 3.85   422        4.443   1.82 / 2.62
+clock gates                 81         0.227   0.21 / 0.02   175        0.678   0.61 / 0.07
+SRAMs                       16         5.844   5.82 / 0.02   16         5.848   5.82 / 0.02
+data buffers and inverters  15,583     4.935   0.80 / 4.14   16,341     4.914   0.74 / 4.18
+other logic                 30,655     2.658   0.87 / 1.78   30,476     2.804   0.87 / 1.93
+==========================  =========  ======  ============  =========  ======  ============
 
 By unit, base outline, window, mW (unnamed cells shared over the units that they drive):
 
-==============  ======  ======  ============
-unit            1.0     1.1     change
-==============  ======  ======  ============
-accum_bank      16.112  11.806  -4.306
-lane_out        10.233  2.752   -7.481
-crossbar        8.799   6.993   -1.806
-sram_pair       7.940   8.057   +0.117
-split           6.537   5.674   -0.863
-lane_in         1.601   1.616   +0.015
-readout         1.602   1.558   -0.044
-apb_regs        0.790   0.829   +0.039
-tower_map       0.432   0.382   -0.050
-stage_control   0.345   0.430   +0.085
-==============  ======  ======  ============
+=============  ======  ======  ======
+unit           1.0     1.1     change
+=============  ======  ======  ======
+accum_bank     16.112  11.806  -4.306
+lane_out       10.233  2.752   -7.481
+crossbar       8.799   6.993   -1.806
+sram_pair      7.940   8.057   +0.117
+split          6.537   5.674   -0.863
+lane_in        1.601   1.616   +0.015
+readout        1.602   1.558   -0.044
+apb_regs       0.790   0.829   +0.039
+tower_map      0.432   0.382   -0.050
+stage_control  0.345   0.430   +0.085
+=============  ======  ======  ======
 
 The narrow outline's window (1.1) has accum_bank 11.540, lane_out 2.604, crossbar 6.938 and split
 5.665 mW, against 16.453, 10.887, 8.907 and 6.515 mW in release 1.0.
@@ -95,7 +93,7 @@ took about half, and load switching was about 60% of each. Release 1.1 has fewer
 clusters) and 94 more gates at the roots of the subtrees they gate, so fewer leaves toggle.
 
 ==================================  =============  =============  =============
-figure, base outline                1.0            1.1            narrow 1.1
+figure                              base 1.0       base 1.1       narrow 1.1
 ==================================  =============  =============  =============
 tree cells (leaves, upper levels)   2,699 (2,127,  1,725 (1,303,  1,789 (1,269,
                                     572)           422)           520)
@@ -116,17 +114,17 @@ room nearer the target. Its read path and its input hold pass in sign-off.
 Other figures
 -------------
 
-==========================================  =============  =============  ==========
-figure                                      base 1.0       base 1.1       narrow 1.1
-==========================================  =============  =============  ==========
-setup slack, func, slow (ns)                +0.760         +0.401         +0.521
-hold slack, worst of both modes (ns)        +0.092         +0.114         +0.125
-fill margin, setup with 10% more C (ns)     +0.355         +0.235         +0.236
-utilization, keep-out excluded              41.13%         41.32%         47.04%
-placed cells                                56,026         55,710         r17
-static IR drop                              0.132%         0.1535%        r17
-global-route overflow, adjusted capacity    4 tracks       1,096 tracks   202 tracks
-==========================================  =============  =============  ==========
+========================================  ========  ============  ==========
+figure                                    base 1.0  base 1.1      narrow 1.1
+========================================  ========  ============  ==========
+setup slack, func, slow (ns)              +0.760    +0.401        +0.521
+hold slack, worst of both modes (ns)      +0.092    +0.114        +0.125
+fill margin, setup with 10% more C (ns)   +0.355    +0.235        +0.236
+utilization, keep-out excluded            41.13%    41.32%        47.04%
+placed cells                              56,026    55,710        r17
+static IR drop                            0.132%    0.1535%       r17
+global-route overflow, adjusted capacity  4 tracks  1,096 tracks  202 tracks
+========================================  ========  ============  ==========
 
 The narrow outline's figures are from its ``--only`` run above, and the fill margin and
 utilization of both are from the views and the floorplan check. Release 1.0's narrow outline had
