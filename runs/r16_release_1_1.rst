@@ -121,13 +121,13 @@ setup slack, func, slow (ns)              +0.760    +0.401        +0.521
 hold slack, worst of both modes (ns)      +0.092    +0.114        +0.125
 fill margin, setup with 10% more C (ns)   +0.355    +0.235        +0.236
 utilization, keep-out excluded            41.13%    41.32%        47.04%
-placed cells                              56,026    55,710        r17
-static IR drop                            0.132%    0.1535%       r17
+placed cells                              56,026    55,710        55,629
+static IR drop                            0.132%    0.1535%       0.205%
 global-route overflow, adjusted capacity  4 tracks  1,096 tracks  202 tracks
 ========================================  ========  ============  ==========
 
-The narrow outline's figures are from its ``--only`` run above, and the fill margin and
-utilization of both are from the views and the floorplan check. Release 1.0's narrow outline had
+The narrow outline's slack is from its ``--only`` run above, its cells and drop from r17, and
+the fill margin and utilization of both are from the views and the floorplan check. Release 1.0's narrow outline had
 +0.689 ns, +0.049 ns, +0.200 ns and 47.19%.
 
 The global route ends far over the router's adjusted capacity, with up to 9 tracks over the full
@@ -141,8 +141,42 @@ routing closes both outlines with no violation. The item stays in ``signoff/pend
 The clock and port timing seen by the chip moved by more than 0.1 ns in several places. The
 integration notes compare every figure with release 1.0 (section Changes from release 1.0).
 
+make signoff from a clean checkout (r17)
+----------------------------------------
+
+A fresh clone of commit 6703805 was built and signed off with ``make signoff
+SIGNOFF_FLAGS=--record`` (the layouts of both outlines, both whole sign-offs one after the
+other, the equivalence of the outlines, the pin comparison and the project's checks on both
+outlines). Its base DEF was the same as r16's line for line. The clone had no copy of the
+locked files beside it, so ``lock`` had nothing to judge there; the release runs (r18) judged
+it::
+
+    PASS  drc          3 of 3 items passed, 2504 s
+    SIGNOFF PASS akialoa_ctr: 29 passed; not applicable: lock, frozen, levels, faults, record
+    STEP PASS signoff-base
+    PASS  drc          3 of 3 items passed, 2473 s
+    SIGNOFF PASS akialoa_ctr_narrow: 30 passed; not applicable: lock, levels, faults, record
+    STEP PASS signoff-narrow
+    STEP PASS equiv-outlines
+    PASS west: 136 pins, 136 with the same coordinates and layer
+    PASS east: 102 pins, 102 with the same coordinates and layer
+    PASS south: 115 pins, 115 with the same coordinates and layer
+    PASS north: 5 pins, must keep order and layer and move by -210.000 um in y only, 0 differences
+    STEP PASS pin-compare
+    PASS utilization: 41.32% (cells 859733 um2 + SRAM 807826 um2 over core 4233903 um2 - keep-out 198010 um2), target 41% +/- 2
+    PASS utilization: 47.04% (cells 849740 um2 + SRAM 807826 um2 over core 3721537 um2 - keep-out 198010 um2), target 47% +/- 2
+    STEP PASS scan-shift-base, reset-xcheck-base, floorplan-base, lef-keepout-base
+    STEP PASS scan-shift-narrow, reset-xcheck-narrow, floorplan-narrow, lef-keepout-narrow
+
+The narrow outline's sign-off gave +0.521 ns of setup and +0.125 ns of hold, a clock latency of
+1.874 ns with 0.296 ns of skew, 40.293 mW in the window (goal 50.49 mW) and a static drop of
+0.205% (2.46 mV), with 55,629 placed cells. Both outlines' mutant checks left the three
+survivors of r14. The figures of both configurations were written to ``runs/signoff.csv``.
+
 Not run or not checked
 ----------------------
 
-- The narrow outline's whole sign-off in this build, which r17 ran from a clean checkout.
 - No attempt was made on the global-route overflow beyond the one above.
+- The kit's stricter antenna deck for a block's GDS was not run; sign-off's antenna check
+  passed on both outlines.
+- Sign-off's DRC does not check the density rules, since the block draws no fill.
