@@ -5,11 +5,15 @@ Akialoa-CTR design review
 The plan was reviewed against the requirements before design work. Every
 finding came with a concrete failing case, and the plan was fixed for each. A
 second reading of the plan added R12. The table keeps one row per finding.
+The plan of release 1.1 (power recovery) was reviewed the same way before its
+RTL changed (P1 to P5), and the gated RTL was read again against the
+requirements and the plan before layout (R21 to R25). R26 and R27 came from the
+first layouts of the gated RTL.
 
 Bench runs are named by their run in the testbench (``+test=NAME``), and flow
 runs by the step or run record that shows the case. The last column gives the
-result as of the sign-off run r04 for R1 to R12, and of runs r07 to r11 for
-R13 to R20.
+result as of the sign-off run r04 for R1 to R12, of runs r07 to r11 for
+R13 to R20, and of runs r13 to r16 for P1 to P5 and R21 to R27.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +191,111 @@ R13 to R20.
        may add, and the measured drop of each outline.
      - integration notes
      - integration notes give the chip the fill within 10% more capacitance, and the drop of each outline (r09, r10)
+   * - P1
+     - Sign-off's power took the whole workload run, in which every lane is
+       valid at only 33% of the cycles, so a gate that saves nothing in
+       traffic would still lower the figure.
+     - high
+     - Each outline's configuration sets a power window over the workload's
+       traffic, and the goals come from release 1.0 measured over the same
+       window.
+     - runs r13, r16
+     - release 1.0 55.045 and 56.100 mW in the window; release 1.1 40.627 and 40.293 mW, 26.2% and 28.2% lower
+   * - P2
+     - A listed power goal leaves the verdict open and fails the release,
+       and a listed bench miss would ship a changed function.
+     - high
+     - Bench runs, gate simulation and equivalence are never listed. Only the
+       power goal and the mutant bars may be, after three attempts, and the
+       release is then stated as not signed off.
+     - release runs
+     - no item listed for the bench, gate simulation or equivalence; the power goals are met and the release runs pass (r18)
+   * - P3
+     - An enable stuck at 1 changes only power, which no port shows, and the
+       proof that sets such a mutant aside may not finish.
+     - medium
+     - Enables come from registers of the stage before, one per group, and
+       the function checks ran on the gated RTL before any layout.
+     - run r14
+     - 29 of 30 and 18 to 19 of 20 mutants caught in each run; no mutant of
+       a gate survived
+   * - P4
+     - Gates at subtree roots and a new tree move the insertion delay, so the
+       outputs switch earlier and the chip loses hold margin against tables it
+       closed with.
+     - medium
+     - The clock and port tables of 1.1 are compared with 1.0 at each corner,
+       and a move over 0.1 ns is stated in the release notes.
+     - run r16, release notes
+     - moves over 0.1 ns stated in the integration and release notes; the largest is the lane outputs' held-until time, 0.339 ns earlier in the base at the slow corner
+   * - P5
+     - Smaller clock leaves slow the edges and raise the flip-flops' internal
+       power, the largest item.
+     - medium
+     - The tree's power was split into internal and switching first, and the
+       change aims at fewer leaves and less wire, judged by sign-off's clock
+       checks.
+     - runs r13, r15, r16
+     - tree power in the base window 12.732 to 9.123 mW, leaves 2,127 to 1,303, clock slew 64 to 66 ps; clock checks pass
+   * - R21
+     - With the gates' subtrees in, no net on an SRAM leaf's own branch had
+       room under the fanout limit, so two banks' SRAMs were clocked after
+       the flip-flops and bank 0's read became the worst path.
+     - medium
+     - The SRAM leaves may hang on any ungated tree net within 550 um of the
+       SRAM clock pin.
+     - run r15, integration tables
+     - SRAMs 0.307 to 0.666 ns ahead (base) and 0.553 to 0.766 ns (narrow) at the slow corner; bank 3 of the base stays below 1.0's 0.549 ns
+   * - R22
+     - The S3 gates took their enable from the grant logic and the secondary
+       shares' gates from the map selection, which failed setup by 0.556 ns
+       before repair.
+     - medium
+     - The S3 gates open on the bank's registered requests, and a secondary
+       share shares its lane's gate.
+     - sign-off ``slack``
+     - slack passes, +0.401 ns (base) and +0.521 ns (narrow)
+   * - R23
+     - The S2 and S3 gates leave stale values behind a cleared valid, so a
+       mutant that holds such a gate open changes no port.
+     - medium
+     - None in the RTL: nothing reads a stale value. Such a mutant, if
+       drawn, stays a listed survivor with this reason.
+     - sign-off ``mutants``
+     - none drawn in runs r14 and r16
+   * - R24
+     - The lane buffer read in place had no function run, and its reset no
+       longer reaches a port.
+     - medium
+     - The function checks ran on each version of the RTL before layout. A
+       mutant that drops the buffer's reset, if drawn, stays a listed
+       survivor.
+     - run r14
+     - bench, coverage and mutants pass; none drawn
+   * - R25
+     - The specification still described the gates and the shifting lane
+       buffer of 1.0.
+     - low
+     - The specification lists each gated group with its duty and enable,
+       and the lane buffer read in place.
+     - specification
+     - updated with the RTL
+   * - R26
+     - With the repair margins of 1.0, the gated branches' early clocks left
+       -0.033 ns of setup under 10% more capacitance in the base outline,
+       and a weak cell on a long S3 wire lost 0.87 ns to it in the narrow one.
+     - high
+     - Setup is repaired behind the tree to 0.25 ns, and on the routed
+       database against 1.232 times the extracted capacitance.
+     - runs r15, r16, integration tables
+     - +0.235 ns (base) and +0.236 ns (narrow) left under 10% more capacitance
+   * - R27
+     - Leaves of 2.9 clock pins on average made a tree of 2,678 cells for
+       6,188 sinks, and the upper levels drove long wires to them.
+     - medium
+     - Leaf clusters span 120 um in place of 60.
+     - runs r15, r16
+     - 1,725 tree cells with 1,303 leaves in the base, 9.123 mW in the window
 
 The review also recomputed the number formats, split conservation, sum widths,
 bank skew and port count, crossbar priority, write latency, ping-pong

@@ -8,11 +8,12 @@ the ``narrow`` outline for production. The function, clocking and floorplan are
 in the specification and the ports and registers in the interface document.
 These notes give what the chip needs to place, supply, time and fill the block.
 
-Figures name the run that made them. Run r08 built both outlines, their views
-and the figures of these notes from a clean checkout of commit 673ff91. Runs r09
-and r10 signed off the narrow and the base outline of that layout. An earlier
-layout (run r04), before the SRAM channels were widened from 50 to 60 um and
-the gap between the SRAM columns from 150 to 210 um, is not the one delivered.
+Figures name the run that made them. Run r16 built both outlines of release
+1.1 and their views, and the figures of these notes come from it. The release
+1.0 figures (run r08, commit 673ff91) are kept only where a table compares them.
+An earlier layout (run r04), before the SRAM channels were widened from 50 to
+60 um and the gap between the SRAM columns from 150 to 210 um, is not the one
+delivered.
 
 Views
 =====
@@ -65,7 +66,7 @@ clock arrival lies nearest the mean at every corner (``-reference_pin``). The
 views name the port driver by its cell alone and refer to no file. The make rule
 fails if a view sources a file or names the installation.
 
-.. list-table:: Reference registers of the SDC views (r08)
+.. list-table:: Reference registers of the SDC views (r16)
    :header-rows: 1
 
    * - outline
@@ -73,16 +74,16 @@ fails if a view sources a file or names the installation.
      - reference register clock pin
    * - base
      - ``core_clk``
-     - ``banks[1].accum.towers[1].sum[23]$_DFF_PP0_/CLK``
+     - ``crossbar.port_energies[147]$_DFF_PP0_/CLK``
    * - base
      - ``apb_clk``
-     - ``registers.apb_prdata[2]$_DFF_PP0_/CLK``
+     - ``registers.apb_prdata[18]$_DFF_PP0_/CLK``
    * - narrow
      - ``core_clk``
-     - ``banks[1].accum.towers[3].sum[11]$_DFF_PP0_/CLK``
+     - ``banks[5].accum.towers[2].presum[11]$_DFF_PP0_/CLK``
    * - narrow
      - ``apb_clk``
-     - ``registers.held_address[8]$_DFFE_PP_/CLK``
+     - ``registers.apb_prdata[8]$_DFF_PP0_/CLK``
 
 Each Liberty view comes from a session that holds only its own corner's
 libraries and parasitics, and is written from the ``func`` view without the port
@@ -90,10 +91,11 @@ drivers. The timing models carry no path exception at the ports. These are
 listed, each with its reason, in ``akialoa_ctr_boundary.sdc`` and under Boundary
 exceptions below.
 
-Read back on the views alone, the functional timing of the base is +0.647 ns of
-setup slack at the slow corner and +0.091 ns of hold slack at the fast corner.
-The narrow outline gives +0.592 ns and +0.097 ns (both r08). Sign-off's own
-extraction of the current layout is not recorded yet.
+Read back on the views alone, the functional timing of the base is +0.310 ns of
+setup slack at the slow corner and +0.072 ns of hold slack at the fast corner.
+The narrow outline gives +0.334 ns and +0.104 ns (both r16). Sign-off's own
+extraction gives +0.401 ns and +0.114 ns in the base outline (run r16) and the
+figures of the narrow outline in run r17.
 
 The LEF and the three Liberty views of each outline are also kept in the
 repository, in ``views/base`` and ``views/narrow``. ``make OUTLINE=<outline>
@@ -120,19 +122,19 @@ Outline
      - 540 x 385 at the south-west corner
      - the same
    * - standard cells without fill and decap (um2)
-     - 851,766
-     - 852,558
+     - 859,733
+     - 849,740
    * - SRAMs (um2)
      - 807,826
      - 807,826
    * - utilization, keep-out excluded
-     - 41.13%
-     - 47.19%
+     - 41.32%
+     - 47.04%
    * - utilization over the whole core
-     - 39.20%
-     - 44.67%
+     - 39.39%
+     - 44.54%
 
-All figures are of run r08. Utilization is the area of the standard cells
+All figures are of run r16. Utilization is the area of the standard cells
 (without fill and decap) and the SRAMs over the core area less the keep-out,
 which takes 198,010 um2 of the core. The narrow outline gives the DAQ readout
 buffer to the north a full-width strip of 210 um from our north edge. It is laid
@@ -225,18 +227,21 @@ chip's grid down to the straps.
      - run
    * - base
      - 1.5% (18 mV)
-     - 0.132% (1.58 mV)
-     - 40.66 mW, workload activity
-     - r10
+     - 0.154% (1.84 mV)
+     - 40.63 mW, workload traffic
+     - r16
    * - narrow
      - 1.5% (18 mV)
-     - 0.236% (2.83 mV)
-     - 41.23 mW, workload activity
-     - r09
+     - 0.205% (2.46 mV)
+     - 40.29 mW, workload traffic
+     - r17
 
 Sign-off computes the drop with ideal supplies on the TopMetal1 pins (16 shapes
 of VDD and 17 of VSS in the base outline), at the power of its simulated
-workload at the signed-off period.
+workload at the signed-off period. From release 1.1 that power is taken over
+the workload's traffic, from 6,475 to 16,598 ns of the run, where every lane is
+valid. Over the whole run, map writes and register reads included, the block
+draws 24.13 mW (base) and 24.02 mW (narrow) at the typical corner (run r16).
 
 Clocks
 ======
@@ -260,89 +265,89 @@ the latest less the earliest flip-flop.
    * - base
      - ``core_clk``
      - slow
-     - 1.877
-     - 1.767
-     - 2.010
-     - 0.243
+     - 1.732
+     - 1.588
+     - 1.999
+     - 0.411
    * - base
      - ``core_clk``
      - typical
-     - 1.152
-     - 1.076
-     - 1.243
-     - 0.167
+     - 1.090
+     - 0.996
+     - 1.230
+     - 0.235
    * - base
      - ``core_clk``
      - fast
-     - 0.741
-     - 0.688
-     - 0.819
-     - 0.131
+     - 0.728
+     - 0.661
+     - 0.799
+     - 0.139
    * - base
      - ``apb_clk``
      - slow
-     - 0.591
-     - 0.585
-     - 0.603
-     - 0.018
+     - 0.580
+     - 0.576
+     - 0.597
+     - 0.020
    * - base
      - ``apb_clk``
      - typical
+     - 0.360
+     - 0.359
      - 0.366
-     - 0.363
-     - 0.371
-     - 0.007
+     - 0.008
    * - base
      - ``apb_clk``
      - fast
-     - 0.237
+     - 0.234
      - 0.233
-     - 0.238
-     - 0.005
+     - 0.235
+     - 0.002
    * - narrow
      - ``core_clk``
      - slow
-     - 1.893
-     - 1.766
-     - 2.009
-     - 0.243
+     - 1.810
+     - 1.701
+     - 2.003
+     - 0.302
    * - narrow
      - ``core_clk``
      - typical
-     - 1.178
-     - 1.105
-     - 1.252
-     - 0.148
+     - 1.122
+     - 1.058
+     - 1.220
+     - 0.161
    * - narrow
      - ``core_clk``
      - fast
-     - 0.769
-     - 0.714
-     - 0.819
-     - 0.106
+     - 0.730
+     - 0.689
+     - 0.787
+     - 0.098
    * - narrow
      - ``apb_clk``
      - slow
-     - 0.726
-     - 0.723
-     - 0.735
-     - 0.012
+     - 0.696
+     - 0.686
+     - 0.700
+     - 0.014
    * - narrow
      - ``apb_clk``
      - typical
-     - 0.447
-     - 0.445
-     - 0.450
-     - 0.005
+     - 0.437
+     - 0.431
+     - 0.439
+     - 0.009
    * - narrow
      - ``apb_clk``
      - fast
-     - 0.284
-     - 0.281
-     - 0.287
-     - 0.005
+     - 0.293
+     - 0.288
+     - 0.295
+     - 0.007
 
-Figures of run r08. Both outlines have 6,172 flip-flops on ``core_clk`` and 73
+Figures of run r16. Both outlines have 6,172 flip-flops on ``core_clk`` and 73
 on ``apb_clk``.
 
 The sixteen SRAM clock pins are clocked ahead of the flip-flops, as planned, so
@@ -358,36 +363,36 @@ that the read path gains time and the hold at the SRAM inputs is eased.
      - ahead of the flip-flops' mean (ns)
    * - base
      - slow
-     - 1.176 to 1.328
-     - 0.151
-     - 0.549 to 0.700
+     - 1.066 to 1.425
+     - 0.359
+     - 0.307 to 0.666
    * - base
      - typical
-     - 0.728 to 0.832
-     - 0.104
-     - 0.320 to 0.424
+     - 0.671 to 0.912
+     - 0.241
+     - 0.178 to 0.419
    * - base
      - fast
-     - 0.473 to 0.549
-     - 0.076
-     - 0.193 to 0.268
+     - 0.453 to 0.620
+     - 0.167
+     - 0.108 to 0.274
    * - narrow
      - slow
-     - 1.235 to 1.379
-     - 0.144
-     - 0.514 to 0.658
+     - 1.045 to 1.257
+     - 0.212
+     - 0.553 to 0.766
    * - narrow
      - typical
-     - 0.774 to 0.858
-     - 0.084
-     - 0.319 to 0.403
+     - 0.640 to 0.786
+     - 0.147
+     - 0.336 to 0.483
    * - narrow
      - fast
-     - 0.506 to 0.563
-     - 0.057
-     - 0.206 to 0.263
+     - 0.408 to 0.516
+     - 0.108
+     - 0.214 to 0.322
 
-Figures of run r08.
+Figures of run r16.
 
 Port timing
 ===========
@@ -417,23 +422,23 @@ earliest time.
    * - base
      - ``in_*``
      - 2.85 ns, ``core_clk``
-     - 7.355 / 7.222 / 7.159
-     - 1.260 / 0.800 / 0.549
+     - 7.260 / 7.168 / 7.095
+     - 1.039 / 0.681 / 0.473
    * - base
      - APB inputs
      - 10 ns, ``apb_clk``
-     - 17.755 / 18.545 / 18.993
-     - 0.190 / 0.145 / 0.107
+     - 17.829 / 18.604 / 19.035
+     - 0.197 / 0.149 / 0.109
    * - narrow
      - ``in_*``
      - 2.85 ns, ``core_clk``
-     - 7.242 / 7.175 / 7.143
-     - 1.385 / 0.876 / 0.602
+     - 7.247 / 7.127 / 7.057
+     - 0.987 / 0.642 / 0.439
    * - narrow
      - APB inputs
      - 10 ns, ``apb_clk``
-     - 17.413 / 18.355 / 18.890
-     - 0.301 / 0.214 / 0.150
+     - 16.957 / 18.115 / 18.754
+     - 0.142 / 0.124 / 0.118
 
 .. list-table:: Outputs, ns after the edge at the clock pin (slow / typical / fast)
    :header-rows: 1
@@ -446,32 +451,118 @@ earliest time.
    * - base
      - ``out_*``, ``status_*``
      - 3.2 ns, ``core_clk``
-     - 3.748 / 2.254 / 1.414
-     - 2.465 / 1.505 / 0.971
+     - 3.671 / 2.238 / 1.428
+     - 2.126 / 1.330 / 0.884
    * - base
      - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq_conflict``
      - 10 ns, ``apb_clk``
-     - 2.979 / 1.754 / 1.061
-     - 1.054 / 0.652 / 0.425
+     - 2.639 / 1.568 / 0.958
+     - 1.033 / 0.640 / 0.418
    * - narrow
      - ``out_*``, ``status_*``
      - 3.2 ns, ``core_clk``
-     - 3.798 / 2.313 / 1.465
-     - 2.385 / 1.491 / 0.969
+     - 3.710 / 2.241 / 1.410
+     - 2.216 / 1.364 / 0.899
    * - narrow
      - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq_conflict``
      - 10 ns, ``apb_clk``
-     - 3.147 / 1.854 / 1.118
-     - 1.230 / 0.756 / 0.485
+     - 3.128 / 1.853 / 1.134
+     - 1.338 / 0.823 / 0.537
 
-Figures of run r08. Against the budgets, the least setup slack at a port is
-1.781 ns in the base and 1.805 ns in the narrow outline, both at the lane outputs
-at the slow corner. The least hold slack is 0.115 ns in the base and 0.116 ns in
-the narrow outline, both at the APB inputs at the fast corner.
+Figures of run r16. Against the budgets, the least setup slack at a port is
+1.742 ns in the base and 1.788 ns in the narrow outline, both at the lane outputs
+at the slow corner. The least hold slack is 0.072 ns in the base and 0.104 ns in
+the narrow outline, both at the lane outputs at the fast corner.
 
 In the ``shift`` mode every port but ``scan_mode`` has a 10 ns input or output
 budget on its 20 ns clock, and ``scan_en`` is timed with it. The shift view gives
 these, and the Liberty views do not cover that mode.
+
+Changes from release 1.0
+------------------------
+
+The table compares the clock and port figures of release 1.0 (run r08) with
+those of release 1.1 (run r16). The lane inputs are ``in_*`` and the lane
+outputs ``out_*`` and ``status_*``.
+
+.. list-table:: Release 1.0 -> release 1.1 (difference), ns
+   :header-rows: 1
+
+   * - outline
+     - corner
+     - ``core_clk`` mean insertion delay
+     - lane input earliest arrival
+     - lane input latest arrival
+     - lane output valid after
+     - lane output held until
+     - APB output held until
+   * - base
+     - slow
+     - 1.877 -> 1.732 (-0.145)
+     - 1.260 -> 1.039 (-0.221)
+     - 7.355 -> 7.260 (-0.095)
+     - 3.748 -> 3.671 (-0.077)
+     - 2.465 -> 2.126 (-0.339)
+     - 1.054 -> 1.033 (-0.021)
+   * - base
+     - typical
+     - 1.152 -> 1.090 (-0.062)
+     - 0.800 -> 0.681 (-0.119)
+     - 7.222 -> 7.168 (-0.054)
+     - 2.254 -> 2.238 (-0.016)
+     - 1.505 -> 1.330 (-0.175)
+     - 0.652 -> 0.640 (-0.012)
+   * - base
+     - fast
+     - 0.741 -> 0.728 (-0.013)
+     - 0.549 -> 0.473 (-0.076)
+     - 7.159 -> 7.095 (-0.064)
+     - 1.414 -> 1.428 (+0.014)
+     - 0.971 -> 0.884 (-0.087)
+     - 0.425 -> 0.418 (-0.007)
+   * - narrow
+     - slow
+     - 1.893 -> 1.810 (-0.083)
+     - 1.385 -> 0.987 (-0.398)
+     - 7.242 -> 7.247 (+0.005)
+     - 3.798 -> 3.710 (-0.088)
+     - 2.385 -> 2.216 (-0.169)
+     - 1.230 -> 1.338 (+0.108)
+   * - narrow
+     - typical
+     - 1.178 -> 1.122 (-0.056)
+     - 0.876 -> 0.642 (-0.234)
+     - 7.175 -> 7.127 (-0.048)
+     - 2.313 -> 2.241 (-0.072)
+     - 1.491 -> 1.364 (-0.127)
+     - 0.756 -> 0.823 (+0.067)
+   * - narrow
+     - fast
+     - 0.769 -> 0.730 (-0.039)
+     - 0.602 -> 0.439 (-0.163)
+     - 7.143 -> 7.057 (-0.086)
+     - 1.465 -> 1.410 (-0.055)
+     - 0.969 -> 0.899 (-0.070)
+     - 0.485 -> 0.537 (+0.052)
+
+The chip must re-time every move over 0.1 ns with the release 1.1 views. These
+moves are:
+
+- The mean insertion delay of ``core_clk`` in the base fell by 0.145 ns at the
+  slow corner.
+- The earliest arrival at the lane inputs is 0.221 ns earlier at the slow and
+  0.119 ns earlier at the typical corner in the base, and 0.398, 0.234 and
+  0.163 ns earlier at the slow, typical and fast corners in the narrow outline.
+  This eases the hold requirement at those inputs.
+- The held-until time of the lane outputs is 0.339 ns earlier at the slow and
+  0.175 ns earlier at the typical corner in the base, and 0.169 and 0.127 ns
+  earlier at the same corners in the narrow outline. The chip's hold check on
+  the lane outputs loses as much margin at these corners.
+- The held-until time of the narrow outline's APB outputs is 0.108 ns later at
+  the slow corner.
+
+The gated branches and the new clock tree moved the flip-flops' clock arrivals,
+and the lane outputs now come from a send register behind its own clock gate.
 
 Boundary exceptions
 ===================
@@ -512,9 +603,9 @@ the block instance's pins, in the ``func`` mode unless stated.
      - the tester keeps scan mode on for the whole test, so the resets come
        straight from their pins
 
-Inside the block the reset pins reach their clears within 1.635 ns at the slow
-corner in the base and 1.195 ns in the narrow outline, against the bound of one
-``core_clk`` period (r08). The clock crossings inside the block carry their own
+Inside the block the reset pins reach their clears within 0.947 ns at the slow
+corner in the base and 1.443 ns in the narrow outline, against the bound of one
+``core_clk`` period (r16). The clock crossings inside the block carry their own
 bounds and need nothing at the chip.
 
 Resets
@@ -536,8 +627,8 @@ by ``apb_clk``, and no chain crosses between the clocks. In scan shift both
 clocks run at 50 MHz with ``scan_mode`` held at 1. ``scan_en`` also drives the
 test enable of every clock gate. In ``scan_mode`` the resets come straight from
 their pins. The chain lengths of each outline are listed under Generated
-tables. Both outlines have 561 flip-flops in each of chains 0 to 9, 562 in
-chain 10 and 73 in chain 11 (r08).
+tables. Both outlines have 561 flip-flops in each of chains 0, 1 and 4 to 9,
+560 in chain 2, 562 in each of chains 3 and 10 and 73 in chain 11 (r16).
 
 Fill
 ====
@@ -548,9 +639,9 @@ chip-level fill, on every layer, and we reserve no fill blockage in the block.
 
 Fill adds capacitance to the block's signal wires, which neither sign-off nor
 the views see. The slow-corner views already carry 1.12 times the nominal
-capacitance, and keep +0.647 ns of setup slack in the base and +0.592 ns in the
+capacitance, and keep +0.310 ns of setup slack in the base and +0.334 ns in the
 narrow outline. We read the views again with 5, 10 and 20% more capacitance on
-every net at the slow and fast corners (r08).
+every net at the slow and fast corners (r16).
 
 .. list-table:: Setup slack at the slow corner and hold slack at the fast corner, views of each outline
    :header-rows: 1
@@ -561,44 +652,41 @@ every net at the slow and fast corners (r08).
      - narrow setup (ns)
      - narrow hold (ns)
    * - none
-     - +0.647
-     - +0.091
-     - +0.592
-     - +0.097
+     - +0.310
+     - +0.072
+     - +0.334
+     - +0.104
    * - 5%
-     - +0.558
-     - +0.093
-     - +0.420
-     - +0.099
+     - +0.271
+     - +0.071
+     - +0.285
+     - +0.107
    * - 10%
-     - +0.355
-     - +0.095
-     - +0.200
-     - +0.101
+     - +0.235
+     - +0.071
+     - +0.236
+     - +0.109
    * - 20%
-     - -0.051
-     - +0.099
-     - -0.251
-     - +0.100
+     - -0.006
+     - +0.070
+     - -0.088
+     - +0.112
 
-Hold hardly moves, but setup falls faster with each step, and at 20% both
-outlines fail setup, the base by 0.051 ns and the narrow outline by 0.251 ns. We
-therefore allow fill to add at most 10% to the capacitance of any of the block's
-signal nets. That costs 0.292 ns of setup slack in the base and 0.392 ns in the
-narrow outline, leaving +0.355 ns and +0.200 ns. The chip must show this bound
-for its fill, for example by keeping fill apart from signal wires as its fill
-rules allow.
+Hold hardly moves. Setup falls by less than 0.05 ns for each of the first two
+steps and much faster beyond 10%, and at 20% both outlines fail setup, the base
+by 0.006 ns and the narrow outline by 0.088 ns. In run r16 setup was repaired on
+the routed database against 1.232 times the nominal capacitance, which is the
+10% line. We therefore allow fill to add at most 10% to the capacitance of any
+of the block's signal nets. That costs 0.075 ns of setup slack in the base and
+0.098 ns in the narrow outline, leaving +0.235 ns and +0.236 ns. The chip must
+show this bound for its fill, for example by keeping fill apart from signal
+wires as its fill rules allow.
 
 Not checked
 ===========
 
-The narrow outline's whole sign-off passed (run r09), and the base outline's
-passed every check but DRC (run r10); ``make signoff`` from a clean checkout gave
-SIGNOFF PASS for both outlines, proved the narrow outline's final netlist equal
-to the base outline's in the ``func`` mode, found every west, east and south pin
-unmoved and the north pins in the same order, and passed the project's own
-checks on both outlines (run r11). Sign-off does not
-check:
+The sign-off runs of release 1.1 are in the record of run r16. Sign-off does
+not check:
 
 - the density rules, since no metal or Activ fill is drawn,
 - the inside of the SRAMs, which are black boxes to DRC and LVS,
@@ -609,7 +697,7 @@ check:
   build by the rebuilt check, and the LEF's keep-out by ``checks/lef_keepout``.
 
 The figures of the clock, port and fill sections come from the views and the
-flow's extraction (run r08), not from sign-off's.
+flow's extraction (run r16), not from sign-off's.
 
 Generated tables
 ================
