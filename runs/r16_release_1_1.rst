@@ -173,6 +173,28 @@ The narrow outline's sign-off gave +0.521 ns of setup and +0.125 ns of hold, a c
 0.205% (2.46 mV), with 55,629 placed cells. Both outlines' mutant checks left the three
 survivors of r14. The figures of both configurations were written to ``runs/signoff.csv``.
 
+Release runs (r18)
+------------------
+
+In the same clone, updated to commit 1aaf9a7 (records and documents only) and with a copy of the
+locked files beside it, ``signoff run --release`` ran on each configuration, one after the
+other. Sign-off leaves out the kit's extra DRC rules at a release of over 10,000 cells, which
+the whole runs of r16 and r17 included::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 965 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS akialoa_ctr: 31 passed; not applicable: frozen, levels, faults
+
+    PASS  frozen       2 of 2 items passed, 269 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 740 s
+    SIGNOFF PASS akialoa_ctr_narrow: 32 passed; not applicable: levels, faults
+
+Both power goals passed at a release, where nothing may stand open.
+
 Not run or not checked
 ----------------------
 
@@ -180,3 +202,6 @@ Not run or not checked
 - The kit's stricter antenna deck for a block's GDS was not run; sign-off's antenna check
   passed on both outlines.
 - Sign-off's DRC does not check the density rules, since the block draws no fill.
+- Synthesis warns that the lane buffer's read can pass the end of its 240 bits. That
+  happens only at beat 0, where the output register takes 0 and not the read, and sign-off's
+  rtl and equiv checks pass. The warning stays.

@@ -32,3 +32,4 @@ and area the standard-cell area without fill.
    r15, f25187b, "clock tree and repair margins, five base layouts to views", "+0.213 to +0.477", 0, not timed, "294 to 343 tracks (c to e)", n/a, n/a, r15_gating_layout.rst
    r16, 6703805, "both outlines; base whole sign-off: SIGNOFF PASS", "+0.401, +0.521", 0, "+0.114, +0.125", "1,096 and 202 tracks", 0, "859,733 and 849,740", r16_release_1_1.rst
    r17, 6703805, "make signoff, clean checkout: SIGNOFF PASS, both outlines", "+0.401, +0.521", 0, "+0.114, +0.125", "1,096 and 202 tracks", 0, "859,733 and 849,740", r16_release_1_1.rst
+   r18, 1aaf9a7, "signoff --release, both outlines: SIGNOFF PASS", "+0.401, +0.521", 0, "+0.114, +0.125", "1,096 and 202 tracks", 0, "859,733 and 849,740", r16_release_1_1.rst
