@@ -13,7 +13,7 @@ first layouts of the gated RTL.
 Bench runs are named by their run in the testbench (``+test=NAME``), and flow
 runs by the step or run record that shows the case. The last column gives the
 result as of the sign-off run r04 for R1 to R12, of runs r07 to r11 for
-R13 to R20, and of runs r13 to r16 for P1 to P5 and R21 to R27.
+R13 to R20, and of runs r13 to r18 for P1 to P5 and R21 to R27.
 
 .. list-table::
    :header-rows: 1
