@@ -441,7 +441,11 @@ In release 1.0 each lane buffer shifted its 256 bits by 16 in every sending
 cycle. In 1.1 the buffer is written once a crossing and read in place by a
 4-bit beat count into a 16-bit output register, which drives ``out_data``. The
 lanes send the same values in the same cycles, and the lane buffer is clocked
-at 1 of 21 cycles at the nominal cadence instead of 16.
+at 1 of 21 cycles at the nominal cadence instead of 16. The buffer keeps 240
+bits, since the first 16 go straight to the output register at the load. It is
+read as one 256-bit word with 16 zero bits below it, shifted by 16 bits a beat,
+because synthesis warned that an indexed read could pass the end of the 240
+bits.
 
 The SRAM clock pins are planned about 0.5 ns ahead of the flip-flops. This
 helps the SRAM read path (A_CLK to A_DOUT is 5.3 ns at the slow corner and

@@ -58,7 +58,7 @@ module ctr_lane_out (
     end else begin
       beat <= beat + 4'd1;
       out_valid <= beat != 4'd0;
-      out_data <= (beat != 4'd0) ? buffer[16*(beat-4'd1) +: 16] : 16'd0;
+      out_data <= 16'({buffer, 16'd0} >> (16 * beat));
     end
   end
 
