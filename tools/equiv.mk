@@ -19,3 +19,14 @@ equiv-outlines-fault: $(OUTLINE_NETLISTS)
 	    echo "equiv-outlines-fault: the damaged copy was not found different (exit $$status)"; exit 1; \
 	fi
 	@echo "equiv-outlines-fault: the damaged copy fails as it should"
+
+# RELEASE EQUIVALENCE
+# This checkout's RTL against the RTL of an earlier commit: make equiv-release RELEASE_REF=COMMIT.
+.PHONY: equiv-release
+
+RELEASE_REF ?=
+RELEASE_WORK ?= build/equiv-release
+
+equiv-release:
+	@if [ -z "$(RELEASE_REF)" ]; then echo "equiv-release: name the earlier commit with RELEASE_REF"; exit 1; fi
+	env THREADS=$(CHECK_THREADS) tools/eqcheck/release $(RELEASE_REF) $(RELEASE_WORK)
