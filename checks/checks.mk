@@ -57,3 +57,23 @@ pin-compare-fault:
 	$(MAKE) OUTLINE=narrow $(PIN_STAGE)
 	checks/pin_compare_fault build/base/$(PIN_STAGE)/$(TOP).def build/narrow/$(PIN_STAGE)/$(TOP).def \
 	    $(CHECKS_DIR)/pin_compare_fault
+
+# GLOBAL-ROUTE OVERFLOW
+# The gcell grid of the stage's last route, against the layer adjustments of its script.
+.PHONY: overflow-check overflow-check-fault
+OVERFLOW_GRID := $(BUILD)/groute/reports/congestion_grid.txt
+
+overflow-check: $(BUILD)/groute/$(TOP).odb
+	checks/overflow_check $(OVERFLOW_GRID) --adjustments flow/groute.tcl
+
+# One Metal3 edge of a copy is set over its capacity, and the check must fail on it.
+overflow-check-fault: $(BUILD)/groute/$(TOP).odb
+	@mkdir -p $(CHECKS_DIR)
+	@awk '/^layer / { layer = $$2 } layer == "Metal3" && /^usage / && !done { $$3 = 999; done = 1 } { print }' \
+	    $(OVERFLOW_GRID) > $(CHECKS_DIR)/congestion_grid_damaged.txt
+	@checks/overflow_check $(CHECKS_DIR)/congestion_grid_damaged.txt --adjustments flow/groute.tcl \
+	    | tee $(CHECKS_DIR)/overflow_fault.txt \
+	    && { echo "overflow-check-fault: the damaged grid was not caught"; exit 1; }; \
+	grep -q '^FAIL overflow: .* tracks over' $(CHECKS_DIR)/overflow_fault.txt \
+	    || { echo "overflow-check-fault: failed for another reason"; exit 1; }
+	@echo "overflow-check-fault: the damaged grid fails as it should"

@@ -89,7 +89,9 @@ proc hang {leaf net location master} {
 set tree_taps {}
 foreach item [tree_nets [[$block findBTerm core_clk] getNet] 0] {
     lassign $item net parity
-    if {$parity == 0 && [driver_pin $net] ne ""} { lappend tree_taps $net }
+    set driver [driver_pin $net]
+    # A leaf's own net, or another SRAM's, would close a loop or stack two leaves.
+    if {$parity == 0 && $driver ne "" && ![dict exists $leaves [$driver getInst]]} { lappend tree_taps $net }
 }
 puts "core_clk tree: [llength $tree_taps] nets that can take an SRAM leaf"
 

@@ -109,6 +109,17 @@ foreach column_x [list $west_x $east_x] {
     }
 }
 
+# GAP FOOT
+# The words of the lowest channels' inner mouths turn south at the foot of the column gap, on
+# Metal2 and Metal4. Rows there would bring the rails' via stacks to the straps, which close
+# those tracks, so the gap has no rows beside the lowest SRAMs, and the logic just below the gap
+# is kept sparse.
+cut_rows_in [list [expr {$west_x + $sram_width + $sram_halo}] [expr {$block_bottom - $sram_row_clearance}] \
+    [expr {$east_x - $sram_halo}] [expr {$block_bottom + $gap_foot_rows}]]
+set foot_blockage [odb::dbBlockage_create $block [dbu [expr {$west_x + $sram_width + $sram_halo}]] \
+    [dbu [expr {$block_bottom - $gap_foot_depth}]] [dbu [expr {$east_x - $sram_halo}]] [dbu $block_bottom]]
+$foot_blockage setMaxDensity $gap_foot_density
+
 # The margin keeps the via stacks on the nearest rails out of the keep-out.
 lassign $keepout x1 y1 x2 y2
 cut_rows_in [list $x1 $y1 [expr {$x2 + $keepout_margin}] [expr {$y2 + $keepout_margin}]]

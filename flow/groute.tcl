@@ -14,7 +14,8 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 
 # GLOBAL ROUTE
-global_route -congestion_report_file $reports/congestion.rpt -verbose
+file delete -force $reports/congestion_first.rpt $reports/congestion_repaired.rpt $reports/congestion.rpt
+global_route -congestion_report_file $reports/congestion_first.rpt -verbose
 
 # TIMING
 # Repair at this stage is slow, so it runs only where the global routes broke a check. The
@@ -29,8 +30,18 @@ if {$failing} {
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental
-    global_route -congestion_report_file $reports/congestion_repaired.rpt -verbose
+    global_route -congestion_report_file $reports/congestion.rpt -verbose
+} elseif {[file exists $reports/congestion_first.rpt]} {
+    file copy -force $reports/congestion_first.rpt $reports/congestion.rpt
 }
+if {![file exists $reports/congestion.rpt]} {
+    set file [open $reports/congestion.rpt w]
+    puts $file "no congested gcell edge in the last global route"
+    close $file
+}
+
+# congestion.rpt and the gcell grid that flow/congestion.tcl writes are always those of the last
+# route, which checks/overflow_check reads.
 source flow/congestion.tcl
 
 # ANTENNAS

@@ -28,6 +28,59 @@ set density [expr {round(100.0 * ($cell_area / $free_area + 0.10)) / 100.0}]
 puts [format "placement: padded cells fill %.1f%% of the free core, target density %.2f" \
     [expr {100.0 * $cell_area / $free_area}] $density]
 global_placement -timing_driven -routability_driven -density $density -pad_left $padding -pad_right $padding
+
+# CHANNEL FENCES
+# The wire model of global placement does not see that the SRAMs close Metal1 to Metal4, so it
+# leaves logic of other banks and of the readout in the channels, where every wire must pass a
+# channel mouth. The cells joined to a channel's SRAM pins are fenced into the channel, and
+# placement goes on from the present places, so the rest leave. The fences are removed again,
+# so that later buffers may use the channels.
+proc joined {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 24} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst} { lappend found [$other getInst] }
+        }
+    }
+    return $found
+}
+set fences {}
+set pairs {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    regexp {^banks\\?\[(\d+)} [$inst getName] -> bank
+    dict lappend pairs $bank $inst
+}
+dict for {bank srams} $pairs {
+    lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $srams] low high
+    set box [list [[$low getBBox] xMin] [[$low getBBox] yMax] [[$low getBBox] xMax] [[$high getBBox] yMin]]
+    lassign $box x1 y1 x2 y2
+    set inside {}
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+        lassign [$inst getLocation] x y
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { dict set inside $inst 1 }
+    }
+    set own {}
+    foreach sram $srams {
+        foreach inst [joined $sram] { if {[dict exists $inside $inst]} { dict set own $inst 1 } }
+    }
+    set region [odb::dbRegion_create $block channel_$bank]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $x1 $y1 $x2 $y2
+    set group [odb::dbGroup_create $region channel_$bank]
+    foreach inst [dict keys $own] { $group addInst $inst }
+    puts [format "channel of bank %s: %d cells, %d joined to its SRAMs" $bank [dict size $inside] [dict size $own]]
+    lappend fences $region $group
+}
+global_placement -incremental -timing_driven -routability_driven -density $density -pad_left $padding -pad_right $padding
+foreach {region group} $fences {
+    foreach inst [$group getInsts] { $group removeInst $inst }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 global_connect
 
 # SAVE

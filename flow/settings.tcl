@@ -47,6 +47,11 @@ set sram_pair_gap 15.04
 set sram_column_gap 210.0
 set east_strip 340.0
 set sram_halo 2.0
+# The foot of the column gap has no rows up to 70 um above the SRAM block's south edge, and the
+# 60 um of logic below it at most 20% of cells.
+set gap_foot_rows 70.0
+set gap_foot_depth 60.0
+set gap_foot_density 20
 # Rows start at least 3 um above or below an SRAM. The SRAM's N-well reaches 0.23 um past its
 # edge and a flipped row's 0.39 um below the row, and the P-well between two N-wells must be
 # 1.8 um wide, so a row 2.32 um above the SRAM broke that rule.
