@@ -91,7 +91,7 @@ endef
 $(eval $(call layout_stage,scanswap,floorplan,,))
 $(eval $(call layout_stage,grid,scanswap,,))
 $(eval $(call layout_stage,place,grid,flow/checks.tcl,))
-$(eval $(call layout_stage,stitch,place,flow/checks.tcl,KEEP_CHAINS=$(KEEP_CHAINS)))
+$(eval $(call layout_stage,stitch,place,flow/checks.tcl flow/spares.tcl,KEEP_CHAINS=$(KEEP_CHAINS)))
 $(eval $(call layout_stage,dplace,stitch,flow/checks.tcl flow/utilisation.tcl,))
 
 # From the clock tree on, both modes are timed at the slow and the fast corner.

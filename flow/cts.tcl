@@ -14,6 +14,27 @@ clock_tree_synthesis -sink_clustering_size $max_fanout -sink_clustering_max_diam
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 
+# SPARE FLOPS
+# The tree builder leaves a clock of a few registers without a tree, so each spare gate that
+# drives its flops directly gets a buffer. From here on the spare flops and gates are kept
+# from the repairs.
+set mended 0
+foreach gate [$block getInsts] {
+    if {![string match spare_*_gate [$gate getName]]} continue
+    set island [string range [$gate getName] 0 end-5]
+    set net [[$gate findITerm GCLK] getNet]
+    if {[llength [lsearch -all -glob [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }] sg13g2_sdf*]]} {
+        lassign [$gate getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name ${island}_clock_buffer \
+            -net_name ${island}_clock_leaf -location [list [microns $x] [microns $y]]
+        incr mended
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match spare_*_gate [$inst getName]] || [string match spare_*_flop* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+puts "spare clock gates given a buffer: $mended"
+
 # SRAM CLOCKS
 # The tree gives every SRAM a leaf buffer of its own, balanced with the flip-flops. That leaf is
 # then hung higher up the SRAM's own branch, on the net that brings the SRAM clock pin about

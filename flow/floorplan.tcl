@@ -233,6 +233,8 @@ foreach {master port} $tie_cells {
         set inst
     }]
     foreach inst $ties {
+        # Spare islands come with their own groups and an open spare buffer on them.
+        if {[string match spare_* [$inst getName]]} continue
         set net [[$inst findITerm $port] getNet]
         set direct [lmap iterm [$net getITerms] {
             if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue

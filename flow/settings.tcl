@@ -73,3 +73,22 @@ set setup_margin 0.1
 set scan_chains {core_clk 11 apb_clk 1}
 set sync_first_stage {*stage_first*}
 set scan_band 20.0
+
+# SPARE CELLS
+# Every row site lies within spare_distance of an island's centre, measured as Manhattan
+# distance (um), the length of a new wire of a metal-only change. Each island holds these cells,
+# a clock gate for its flip-flops, and its tie cells.
+set spare_distance 150.0
+set spare_cells {
+    flop     sg13g2_sdfrbpq_1 2
+    nand     sg13g2_nand2_1   1
+    nor      sg13g2_nor2_1    1
+    inverter sg13g2_inv_1     2
+    aoi      sg13g2_a21oi_1   1
+    oai      sg13g2_o21ai_1   1
+    xor      sg13g2_xor2_1    1
+    mux      sg13g2_mux2_1    1
+    buffer   sg13g2_buf_1     1
+    diode    sg13g2_antennanp 3
+}
+set spare_gate sg13g2_slgcp_1

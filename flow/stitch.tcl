@@ -3,6 +3,10 @@ source flow/open.tcl
 set block [ord::get_db_block]
 proc microns {value} { expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]} }
 
+# SPARE CELLS
+# Placed ahead of the chains, so that the spare flops are stitched by location with the rest.
+source flow/spares.tcl
+
 # KEPT CHAINS
 # The narrow outline starts from the stitched netlist of the base and keeps its chains.
 if {$::env(KEEP_CHAINS)} {
