@@ -162,6 +162,7 @@ signoff:
 	    step floorplan-$(outline) checks/floorplan_check --def build/$(outline)/final/$(TOP).def \
 	        --settings flow/settings.tcl --outline-settings flow/outline_$(outline).tcl \
 	        --narrow-settings flow/outline_narrow.tcl --outline $(outline) --netlist build/$(outline)/final/$(TOP).v; \
+	    step spare-check-$(outline) $(MAKE) OUTLINE=$(outline) spare-check; \
 	    step lef-keepout-$(outline) $(MAKE) OUTLINE=$(outline) lef-keepout; \
 	    step overflow-$(outline) $(MAKE) OUTLINE=$(outline) overflow-check;) \
 	exit $$failed

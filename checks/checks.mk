@@ -1,7 +1,8 @@
 # SCAN, RESET AND PIN CHECKS
 # Included by the Makefile after tools/tools.mk, which defines the simulator command.
 
-.PHONY: scan-shift scan-shift-fault reset-xcheck reset-xcheck-fault pin-compare pin-compare-fault
+.PHONY: scan-shift scan-shift-fault reset-xcheck reset-xcheck-fault pin-compare pin-compare-fault \
+    spare-check spare-check-fault
 
 CHECK_STAGE ?= stitch
 CHECK_NETLIST ?= $(BUILD)/$(CHECK_STAGE)/$(TOP).v
@@ -77,3 +78,26 @@ overflow-check-fault: $(BUILD)/groute/$(TOP).odb
 	grep -q '^FAIL overflow: .* tracks over' $(CHECKS_DIR)/overflow_fault.txt \
 	    || { echo "overflow-check-fault: failed for another reason"; exit 1; }
 	@echo "overflow-check-fault: the damaged grid fails as it should"
+
+# SPARE CELLS
+# Reads the final layout as it stands, since make signoff has built it.
+SPARE_CHECK = checks/spare_check --settings flow/settings.tcl --top $(TOP)
+SPARE_DEF ?= $(BUILD)/final/$(TOP).def
+SPARE_NETLIST ?= $(BUILD)/final/$(TOP).v
+
+spare-check:
+	$(SPARE_CHECK) --def $(SPARE_DEF) --netlist $(SPARE_NETLIST)
+
+# This passes only when the check fails on a copy of the layout without its spare cells, and on
+# one whose first island has lost a diode.
+spare-check-fault:
+	@mkdir -p $(CHECKS_DIR)/spare_check_fault
+	@grep -v -E '^\s*- spare_' $(SPARE_DEF) > $(CHECKS_DIR)/spare_check_fault/none.def
+	@grep -v -E '^\s*- spare_0_diode0 ' $(SPARE_DEF) > $(CHECKS_DIR)/spare_check_fault/island.def
+	@for damage in none:unreadable island:mix; do \
+	    copy=$(CHECKS_DIR)/spare_check_fault/$${damage%:*}; item=$${damage#*:}; \
+	    $(SPARE_CHECK) --def $$copy.def --netlist $(SPARE_NETLIST) | tee $$copy.txt \
+	        && { echo "spare-check-fault: $$copy.def was not caught"; exit 1; }; \
+	    grep -q "^FAIL $$item:" $$copy.txt || { echo "spare-check-fault: $$copy.def failed for another reason"; exit 1; }; \
+	done
+	@echo "spare-check-fault: both damaged copies fail as they should"
