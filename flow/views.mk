@@ -39,13 +39,18 @@ $(VIEWS)/$(TOP).gds: $(BUILD)/final/$(TOP).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The spare cells by island, for a metal-only change.
+$(VIEWS)/spares.csv: $(VIEW_DB) flow/spare_table.py
+	@mkdir -p $(@D)
+	flow/spare_table.py $(BUILD)/final/$(TOP).def --outline $(OUTLINE) --output $@
+
 views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEW_SPEFS) $(VIEW_LIBS) \
-    $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc $(VIEWS)/$(TOP)_boundary.sdc
+    $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc $(VIEWS)/$(TOP)_boundary.sdc $(VIEWS)/spares.csv
 
 # COMMITTED VIEWS
-# The abstract and the timing models are kept in views/OUTLINE, where sign-off's rebuilt check
-# compares them with the ones just built.
-views-commit: $(VIEWS)/$(TOP).lef $(VIEW_LIBS)
+# The abstract, the timing models and the spare table are kept in views/OUTLINE, where sign-off's
+# rebuilt check compares them with the ones just built.
+views-commit: $(VIEWS)/$(TOP).lef $(VIEW_LIBS) $(VIEWS)/spares.csv
 	@mkdir -p views/$(OUTLINE)
 	cp $^ views/$(OUTLINE)/
 

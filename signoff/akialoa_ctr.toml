@@ -34,3 +34,7 @@ built = "build/base/views/*.lef"
 [[rebuilt]]
 committed = "views/base/*.lib"
 built = "build/base/views/*.lib"
+
+[[rebuilt]]
+committed = "views/base/spares.csv"
+built = "build/base/views/spares.csv"

@@ -45,3 +45,7 @@ built = "build/narrow/views/*.lef"
 [[rebuilt]]
 committed = "views/narrow/*.lib"
 built = "build/narrow/views/*.lib"
+
+[[rebuilt]]
+committed = "views/narrow/spares.csv"
+built = "build/narrow/views/spares.csv"
