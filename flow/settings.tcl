@@ -75,10 +75,12 @@ set sync_first_stage {*stage_first*}
 set scan_band 20.0
 
 # SPARE CELLS
-# Every row site lies within spare_distance of an island's centre, measured as Manhattan
-# distance (um), the length of a new wire of a metal-only change. Each island holds these cells,
-# a clock gate for its flip-flops, and its tie cells.
+# Every row segment comes within spare_distance (um) of an island's centre. The count is about 1%
+# of the 57,000 cells placed at the end. Islands stay spare_mouth (um) clear of the channel mouths.
+# Each island holds these cells, a clock gate for its flip-flops, and its tie cells.
 set spare_distance 150.0
+set spare_islands 30
+set spare_mouth 40.0
 set spare_cells {
     flop     sg13g2_sdfrbpq_1 2
     nand     sg13g2_nand2_1   1

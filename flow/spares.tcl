@@ -64,10 +64,51 @@ while {[lindex [pack $members $island_width] 0] > 3} { incr island_width $site_w
 lassign [pack $members $island_width] count offsets island_width
 set island_height [expr {3 * $row_pitch}]
 
+# ZONES
+# No island goes into an SRAM channel, within spare_mouth of a channel's mouth, into the gap foot
+# or the keep-out. The column gap takes an island only where its own rows are out of reach of
+# every other site. Rows are already cut under the SRAMs, their halo and the keep-out.
+proc dbu_of {value} { expr {round($value * $::units)} }
+set srams [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
+set sram_boxes [lmap sram $srams { set box [$sram getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+set block_bottom [tcl::mathfunc::min {*}[lmap box $sram_boxes { lindex $box 1 }]]
+set columns [lsort -integer -unique [lmap box $sram_boxes { lindex $box 0 }]]
+set west_right [tcl::mathfunc::max {*}[lmap box $sram_boxes { if {[lindex $box 0] != [lindex $columns 0]} continue; lindex $box 2 }]]
+set east_left [lindex $columns end]
+set core [$block getCoreArea]
+set gap_zone [list $west_right [expr {$block_bottom - [dbu_of $gap_foot_depth]}] $east_left [$core yMax]]
+set foot_zone [list $west_right [expr {$block_bottom - [dbu_of $gap_foot_depth]}] $east_left \
+    [expr {$block_bottom + [dbu_of $gap_foot_rows]}]]
+
+set closed_zones [list $foot_zone]
+set mouth [dbu_of $spare_mouth]
+foreach low $sram_boxes {
+    foreach high $sram_boxes {
+        lassign $low x1 - x2 y1
+        lassign $high hx1 y2
+        if {$hx1 != $x1 || abs($y2 - $y1 - [dbu_of $sram_channel]) > $units} continue
+        lappend closed_zones [list $x1 $y1 $x2 $y2]
+        foreach x [list $x1 $x2] {
+            lappend closed_zones [list [expr {$x - $mouth}] [expr {$y1 - $mouth}] [expr {$x + $mouth}] [expr {$y2 + $mouth}]]
+        }
+    }
+}
+lassign $keepout x1 y1 x2 y2
+lappend closed_zones [lmap value [list $x1 $y1 [expr {$x2 + $keepout_margin}] [expr {$y2 + $keepout_margin}]] { dbu_of $value }]
+puts "spare zones: [expr {[llength $closed_zones] - 2}] channels and mouths, the gap foot and the keep-out closed"
+
+proc overlaps {box x y} {
+    lassign $box x1 y1 x2 y2
+    expr {$x < $x2 && $x1 < $x + $::island_width && $y < $y2 && $y1 < $y + $::island_height}
+}
+
 # ISLAND SITES
-# An island needs three adjacent rows that all run under its width, clear of other islands.
+# An island needs three adjacent rows that all run under its width, clear of other islands and of
+# the closed zones.
 set islands {}
-proc free_site {x y} {
+proc free_site {x y open_gap} {
+    foreach zone $::closed_zones { if {[overlaps $zone $x $y]} { return 0 } }
+    if {!$open_gap && [overlaps $::gap_zone $x $y]} { return 0 }
     foreach island $::islands {
         lassign $island ix iy
         if {$x < $ix + $::island_width + 4 * $::site_width && $ix < $x + $::island_width + 4 * $::site_width
@@ -76,11 +117,11 @@ proc free_site {x y} {
     return 1
 }
 
-# The island site nearest to a point, as {x y distance} of its lower left corner, with the
-# distance taken from its centre.
-proc nearest_site {target_x target_y} {
+# The island site whose centre lies nearest to a point, as {x y distance} of its lower left
+# corner. Sites slide along each span in steps of an island width to get past closed zones.
+proc nearest_site {target_x target_y {open_gap 0}} {
     set best ""
-    set order [lsort -integer -index 0 [lmap y [lrange $::row_ys 0 end-2] {
+    set order [lsort -real -index 0 [lmap y [lrange $::row_ys 0 end-2] {
         list [expr {abs($y + $::island_height / 2 - $target_y)}] $y
     }]]
     foreach item $order {
@@ -89,7 +130,7 @@ proc nearest_site {target_x target_y} {
         set index [lsearch -sorted -integer $::row_ys $y]
         set above [lrange $::row_ys $index [expr {$index + 2}]]
         if {[lindex $above 2] - $y != 2 * $::row_pitch} continue
-        set spans {{-1e12 1e12}}
+        set spans {{-1000000000 1000000000}}
         foreach row_y $above {
             set next {}
             foreach span $spans {
@@ -107,123 +148,147 @@ proc nearest_site {target_x target_y} {
             set x [expr {$target_x - $::island_width / 2}]
             set x [expr {min(max($x, $a), $b - $::island_width)}]
             set x [expr {$a + (($x - $a) / $::site_width) * $::site_width}]
-            if {![free_site $x $y]} continue
-            set distance [expr {abs($x + $::island_width / 2 - $target_x) + $dy}]
-            if {$best eq "" || $distance < [lindex $best 2]} { set best [list $x $y $distance] }
+            foreach step {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 12 -12 16 -16} {
+                set candidate [expr {$x + $step * ($::island_width + 4 * $::site_width)}]
+                if {$candidate < $a || $candidate + $::island_width > $b} continue
+                set distance [expr {hypot($candidate + $::island_width / 2 - $target_x, $dy)}]
+                if {$best ne "" && $distance >= [lindex $best 2]} continue
+                if {![free_site $candidate $y $open_gap]} continue
+                set best [list $candidate $y $distance]
+                break
+            }
         }
     }
     return $best
 }
 
-# Parts of rows farther than the reach from every island centre, as {y x1 x2}, for the rows whose
-# middle lies between low and high.
-proc uncovered {{low -1e12} {high 1e12}} {
+# Distance from an island's centre to the nearest point of a row segment, whose line is the
+# middle of its row.
+proc segment_distance {island y x1 x2} {
+    lassign $island ix iy
+    set cx [expr {$ix + $::island_width / 2}]
+    set cy [expr {$iy + $::island_height / 2}]
+    set dx [expr {max($x1 - $cx, 0, $cx - $x2)}]
+    expr {hypot($dx, $y + $::row_pitch / 2 - $cy)}
+}
+
+# Row segments farther than the reach from every island, as {y x1 x2}.
+proc uncovered {} {
     set gaps {}
-    set half [expr {$::row_pitch / 2}]
     foreach y $::row_ys {
-        set middle [expr {$y + $half}]
-        if {$middle < $low || $middle > $high} continue
-        set spans {}
-        foreach island $::islands {
-            lassign $island ix iy
-            set cx [expr {$ix + $::island_width / 2}]
-            set left [expr {$::reach - abs($iy + $::island_height / 2 - $middle)}]
-            if {$left >= 0} { lappend spans [list [expr {$cx - $left}] [expr {$cx + $left}]] }
-        }
-        set spans [lsort -integer -index 0 $spans]
         foreach segment [dict get $::segments $y] {
-            lassign $segment start end
-            set x $start
-            foreach span $spans {
-                lassign $span a b
-                if {$a > $x} {
-                    if {$a >= $end} break
-                    lappend gaps [list $middle $x $a]
-                }
-                set x [expr {max($x, $b)}]
-                if {$x >= $end} break
+            lassign $segment x1 x2
+            set reached 0
+            foreach island $::islands {
+                if {[segment_distance $island $y $x1 $x2] <= $::reach} { set reached 1; break }
             }
-            if {$x < $end} { lappend gaps [list $middle $x $end] }
+            if {!$reached} { lappend gaps [list $y $x1 $x2] }
         }
     }
     return $gaps
 }
 
-proc add_island {x y} {
-    lappend ::islands [list $x $y]
-}
-
 # COVERING
-# A lattice of island centres, one reach apart on a checkerboard, tiles the plane with diamonds
-# of that radius. Each lattice point takes the nearest island site, and points over the SRAMs or
-# the keep-out are dropped. Islands are then added where rows remain uncovered, each at the site
-# that covers most of them, and removed where their neighbours cover their rows. The lattice is
-# drawn a little tighter than the reach, to leave room for the sites, and several pitches and
-# offsets are tried for the fewest islands.
-proc uncovered_length {x y} {
-    set total 0
-    foreach gap [uncovered [expr {$y - $::reach}] [expr {$y + $::reach}]] {
-        incr total [expr {[lindex $gap 2] - [lindex $gap 1]}]
-    }
-    return $total
-}
-
-proc cover {pitch offset_x offset_y} {
+# Islands first take the sites nearest to the points of a staggered lattice over the core, with
+# a pitch that gives about the wanted count. Points with no open site within half a pitch are
+# dropped. Islands are then added for each row segment still out of reach, on the site that
+# leaves the fewest segments uncovered, the column gap being opened only for its own rows.
+proc lattice {pitch} {
     set ::islands {}
     set core [[ord::get_db_block] getCoreArea]
-    set start_x [expr {[$core xMin] + $offset_x}]
-    set start_y [expr {[$core yMin] + $offset_y}]
-    for {set b -1} {$start_y + $b * $pitch <= [$core yMax] + $pitch} {incr b} {
-        for {set a [expr {$b % 2 ? -1 : -2}]} {$start_x + $a * $pitch <= [$core xMax] + $pitch} {incr a 2} {
-            set target_x [expr {$start_x + $a * $pitch}]
-            set target_y [expr {$start_y + $b * $pitch}]
-            set site [nearest_site $target_x $target_y]
-            if {$site ne "" && [lindex $site 2] <= $::reach - $pitch + $pitch / 4} { add_island {*}[lrange $site 0 1] }
+    set columns [expr {max(1, round(double([$core dx]) / $pitch))}]
+    set lines [expr {max(1, round(double([$core dy]) / $pitch))}]
+    set step_x [expr {double([$core dx]) / $columns}]
+    set step_y [expr {double([$core dy]) / $lines}]
+    for {set j 0} {$j < $lines} {incr j} {
+        set shift [expr {$j % 2 ? 0.25 : 0.75}]
+        for {set i 0} {$i < $columns} {incr i} {
+            set x [expr {round([$core xMin] + ($i + $shift) * $step_x)}]
+            set y [expr {round([$core yMin] + ($j + 0.5) * $step_y)}]
+            set site [nearest_site $x $y]
+            if {$site ne "" && [lindex $site 2] <= $pitch / 2} { lappend ::islands [lrange $site 0 1] }
         }
     }
+    return [llength $::islands]
+}
 
-    set shift [expr {$::reach / 2}]
+proc fill_in {} {
+    set added 0
     while {[llength [set gaps [uncovered]]]} {
         lassign [lindex $gaps 0] y x1 x2
-        set before [uncovered_length $x1 $y]
+        set in_gap [expr {$x1 >= [lindex $::gap_zone 0] && $x2 <= [lindex $::gap_zone 2]}]
+        set middle [expr {($x1 + $x2) / 2}]
         set best ""
-        foreach {dx dy} [list $shift $shift 0 $shift -$shift $shift $shift 0 0 0 $shift -$shift] {
-            set site [nearest_site [expr {$x1 + $dx}] [expr {$y + $dy}]]
-            if {$site eq ""} continue
-            lassign $site x y0
-            if {abs($x + $::island_width / 2 - $x1) + abs($y0 + $::island_height / 2 - $y) > $::reach} continue
-            add_island $x $y0
-            set gain [expr {$before - [uncovered_length $x1 $y]}]
-            set ::islands [lrange $::islands 0 end-1]
-            if {$best eq "" || $gain > [lindex $best 0]} { set best [list $gain $x $y0] }
+        foreach dy [list [expr {$::reach * 0.9}] [expr {$::reach / 2}] 0 [expr {-$::reach / 2}]] {
+            foreach target_x [list $middle $x1 $x2] {
+                set site [nearest_site $target_x [expr {$y + $dy}] $in_gap]
+                if {$site eq ""} continue
+                if {[segment_distance [lrange $site 0 1] $y $x1 $x2] > $::reach} continue
+                lappend ::islands [lrange $site 0 1]
+                set left [llength [uncovered]]
+                set ::islands [lrange $::islands 0 end-1]
+                if {$best eq "" || $left < [lindex $best 0]} { set best [list $left {*}[lrange $site 0 1]] }
+            }
         }
         if {$best eq ""} {
-            error [format "no spare island site within reach of the row at y %.2f um, x %.2f um" [microns $y] [microns $x1]]
+            error [format "no spare island site within reach of the row at y %.2f um, x %.2f to %.2f um" \
+                [microns $y] [microns $x1] [microns $x2]]
         }
-        add_island {*}[lrange $best 1 2]
+        lappend ::islands [lrange $best 1 2]
+        incr added
     }
-
-    foreach island [lreverse $::islands] {
-        set kept $::islands
-        set ::islands [lsearch -all -inline -not -exact $::islands $island]
-        set middle [expr {[lindex $island 1] + $::island_height / 2}]
-        if {[llength [uncovered [expr {$middle - $::reach}] [expr {$middle + $::reach}]]]} { set ::islands $kept }
-    }
-    return $::islands
+    return $added
 }
 
-set best ""
-foreach scale {1.0 0.95 0.9 0.85} {
-    set pitch [expr {round($reach * $scale)}]
-    foreach offset_x {0 0.25 0.5 0.75} {
-        foreach offset_y {0 0.25} {
-            set found [cover $pitch [expr {round($offset_x * 2 * $pitch)}] [expr {round($offset_y * 2 * $pitch)}]]
-            if {$best eq "" || [llength $found] < [llength $best]} { set best $found }
+# The pitch is searched for the largest lattice that, with the islands added after it, stays
+# within the count.
+proc cover {count} {
+    set core [[ord::get_db_block] getCoreArea]
+    set low [expr {sqrt(double([$core dx]) * [$core dy] / ($count * 4))}]
+    set high [expr {sqrt(double([$core dx]) * [$core dy])}]
+    set best ""
+    for {set n 0} {$n < 14} {incr n} {
+        set pitch [expr {($low + $high) / 2}]
+        lattice $pitch
+        fill_in
+        if {[llength $::islands] <= $count} {
+            set high $pitch
+            if {$best eq "" || [llength $::islands] > [llength $best]} { set best $::islands }
+        } else {
+            set low $pitch
         }
     }
+    if {$best eq ""} { error "no covering with $count spare islands or fewer" }
+    set ::islands $best
 }
-set islands $best
-puts "spare islands: [llength $islands] cover every row"
+
+# Islands left over go where a row point lies farthest from every island.
+proc spread_rest {count} {
+    while {[llength $::islands] < $count} {
+        set best ""
+        foreach y [lrange $::row_ys 0 end-2] {
+            if {([lsearch -sorted -integer $::row_ys $y]) % 4} continue
+            foreach segment [dict get $::segments $y] {
+                lassign $segment start end
+                for {set x $start} {$x <= $end} {incr x [expr {$::reach / 8}]} {
+                    set nearest 1e12
+                    foreach island $::islands {
+                        set nearest [expr {min($nearest, [segment_distance $island $y $x $x])}]
+                    }
+                    if {$best eq "" || $nearest > [lindex $best 0]} { set best [list $nearest $x $y] }
+                }
+            }
+        }
+        set site [nearest_site [lindex $best 1] [lindex $best 2]]
+        if {$site eq ""} { error "no site left for a spare island" }
+        lappend ::islands [lrange $site 0 1]
+    }
+}
+
+if {!$::env(KEEP_CHAINS)} {
+    cover $spare_islands
+    spread_rest $spare_islands
+}
 
 # Islands sort by row and then from west to east.
 set islands [lsort -integer -index 1 [lsort -integer -index 0 $islands]]
@@ -281,31 +346,8 @@ if {!$::env(KEEP_CHAINS)} {
     # placement put its flops, so that the kept chains stay short.
     set count [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] spare_*_gate]]
     if {$count == 0} { error "the kept netlist holds no spare islands" }
-    if {[llength $islands] > $count} {
-        error "this outline needs [llength $islands] spare islands, the netlist holds $count"
-    }
-
-    # Islands left over go where the rows are farthest from an island.
-    while {[llength $islands] < $count} {
-        set best ""
-        foreach y [lrange $row_ys 0 end-2] {
-            if {([lsearch -sorted -integer $row_ys $y]) % 4} continue
-            foreach segment [dict get $segments $y] {
-                lassign $segment start end
-                for {set x $start} {$x < $end} {incr x [expr {$reach / 8}]} {
-                    set nearest 1e12
-                    foreach island $islands {
-                        lassign $island ix iy
-                        set nearest [expr {min($nearest, abs($ix + $island_width / 2 - $x) + abs($iy - $y))}]
-                    }
-                    if {$best eq "" || $nearest > [lindex $best 0]} { set best [list $nearest $x $y] }
-                }
-            }
-        }
-        set site [nearest_site [lindex $best 1] [lindex $best 2]]
-        if {$site eq ""} { error "no site left for a spare island" }
-        add_island {*}[lrange $site 0 1]
-    }
+    cover $count
+    spread_rest $count
 
     set pairs {}
     for {set index 0} {$index < $count} {incr index} {
@@ -315,12 +357,12 @@ if {!$::env(KEEP_CHAINS)} {
         set y [expr {([lindex [[lindex $flops 0] getLocation] 1] + [lindex [[lindex $flops 1] getLocation] 1]) / 2}]
         foreach island $islands site [lsearch -all $islands *] {
             lassign $island ix iy
-            lappend pairs [list [expr {abs($ix + $island_width / 2 - $x) + abs($iy + $island_height / 2 - $y)}] $index $site]
+            lappend pairs [list [expr {hypot($ix + $island_width / 2 - $x, $iy + $island_height / 2 - $y)}] $index $site]
         }
     }
     set given {}
     set taken {}
-    foreach pair [lsort -integer -index 0 $pairs] {
+    foreach pair [lsort -real -index 0 $pairs] {
         lassign $pair distance index site
         if {[dict exists $given $index] || [dict exists $taken $site]} continue
         dict set given $index $site
@@ -361,3 +403,14 @@ puts [format "spare cells: %d islands of %d cells, %.1f x %.1f um, %d cells, %.2
     [llength $islands] [expr {[llength $members] / 2}] [microns $island_width] [microns $island_height] \
     $spares [expr {100.0 * $spares / $placed}] $placed]
 if {[llength [uncovered]]} { error "rows left farther than $spare_distance um from a spare island" }
+
+set worst 0
+foreach y $row_ys {
+    foreach segment [dict get $segments $y] {
+        set nearest [tcl::mathfunc::min {*}[lmap island $islands { segment_distance $island $y {*}$segment }]]
+        set worst [expr {max($worst, $nearest)}]
+    }
+}
+set in_gap [llength [lmap island $islands { if {![overlaps $gap_zone {*}$island]} continue; set island }]]
+puts [format "spare spread: worst row segment %.1f um from an island, %d islands in the column gap" \
+    [microns $worst] $in_gap]
