@@ -88,16 +88,17 @@ SPARE_NETLIST ?= $(BUILD)/final/$(TOP).v
 spare-check:
 	$(SPARE_CHECK) --def $(SPARE_DEF) --netlist $(SPARE_NETLIST)
 
-# This passes only when the check fails on a copy of the layout without its spare cells, and on
-# one whose first island has lost a diode.
+# This passes only when the check fails on a copy of the layout without its spare cells, on one
+# whose first island has lost a diode, and on one that keeps only the first island.
 spare-check-fault:
 	@mkdir -p $(CHECKS_DIR)/spare_check_fault
 	@grep -v -E '^\s*- spare_' $(SPARE_DEF) > $(CHECKS_DIR)/spare_check_fault/none.def
 	@grep -v -E '^\s*- spare_0_diode0 ' $(SPARE_DEF) > $(CHECKS_DIR)/spare_check_fault/island.def
-	@for damage in none:unreadable island:mix; do \
+	@grep -v -E '^\s*- spare_[1-9][0-9]*_' $(SPARE_DEF) > $(CHECKS_DIR)/spare_check_fault/single.def
+	@for damage in none:unreadable island:mix single:spread; do \
 	    copy=$(CHECKS_DIR)/spare_check_fault/$${damage%:*}; item=$${damage#*:}; \
 	    $(SPARE_CHECK) --def $$copy.def --netlist $(SPARE_NETLIST) | tee $$copy.txt \
 	        && { echo "spare-check-fault: $$copy.def was not caught"; exit 1; }; \
 	    grep -q "^FAIL $$item:" $$copy.txt || { echo "spare-check-fault: $$copy.def failed for another reason"; exit 1; }; \
 	done
-	@echo "spare-check-fault: both damaged copies fail as they should"
+	@echo "spare-check-fault: the three damaged copies fail as they should"
