@@ -109,13 +109,15 @@ foreach column_x [list $west_x $east_x] {
     }
 }
 
-# GAP FOOT
-# The words of the lowest channels' inner mouths turn south at the foot of the column gap, on
-# Metal2 and Metal4. Rows there would bring the rails' via stacks to the straps, which close
-# those tracks, so the gap has no rows beside the lowest SRAMs, and the logic just below the gap
-# is kept sparse.
+# BLOCK FOOT
+# The words of the channels' mouths and of the column gap turn along the SRAM block's south edge
+# and at the foot of the gap. Rows there bring cell pins and the rails' via stacks to the
+# straps, which close Metal2 to Metal5 tracks, so the rows end further below the block, the gap
+# has no rows beside the lowest SRAMs, and the logic just below the gap is kept sparse.
 cut_rows_in [list [expr {$west_x + $sram_width + $sram_halo}] [expr {$block_bottom - $sram_row_clearance}] \
     [expr {$east_x - $sram_halo}] [expr {$block_bottom + $gap_foot_rows}]]
+cut_rows_in [list [expr {$west_x - $sram_halo}] [expr {$block_bottom - $sram_row_clearance - $block_foot}] \
+    [expr {$east_x + $sram_width + $sram_halo}] $block_bottom]
 set foot_blockage [odb::dbBlockage_create $block [dbu [expr {$west_x + $sram_width + $sram_halo}]] \
     [dbu [expr {$block_bottom - $gap_foot_depth}]] [dbu [expr {$east_x - $sram_halo}]] [dbu $block_bottom]]
 $foot_blockage setMaxDensity $gap_foot_density

@@ -14,8 +14,11 @@ set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 
 # GLOBAL ROUTE
+# Every net is routed alike, without timing weights, so that critical nets may step aside from
+# the corners of the SRAM block, where single gcell edges overflowed by one track. Setup is
+# repaired on the routed database.
 file delete -force $reports/congestion_first.rpt $reports/congestion_repaired.rpt $reports/congestion.rpt
-global_route -congestion_report_file $reports/congestion_first.rpt -verbose
+global_route -critical_nets_percentage 0 -congestion_report_file $reports/congestion_first.rpt -verbose
 
 # TIMING
 # Repair at this stage is slow, so it runs only where the global routes broke a check. The
@@ -30,7 +33,7 @@ if {$failing} {
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     global_route -end_incremental
-    global_route -congestion_report_file $reports/congestion.rpt -verbose
+    global_route -critical_nets_percentage 0 -congestion_report_file $reports/congestion.rpt -verbose
 } elseif {[file exists $reports/congestion_first.rpt]} {
     file copy -force $reports/congestion_first.rpt $reports/congestion.rpt
 }

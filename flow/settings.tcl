@@ -47,8 +47,10 @@ set sram_pair_gap 15.04
 set sram_column_gap 210.0
 set east_strip 340.0
 set sram_halo 2.0
-# The foot of the column gap has no rows up to 70 um above the SRAM block's south edge, and the
-# 60 um of logic below it at most 20% of cells.
+# Rows end 8 um further below the SRAM block than beside it. The foot of the column gap has no
+# rows up to 70 um above the block's south edge, and the 60 um of logic below it at most 20% of
+# cells.
+set block_foot 8.0
 set gap_foot_rows 70.0
 set gap_foot_depth 60.0
 set gap_foot_density 20
