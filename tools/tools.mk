@@ -16,7 +16,11 @@ export REPORT_HOOK
 # read.
 OPT_HOOK := tools/hooks/keep_logic.tcl
 export OPT_HOOK
-PNR_HOOKS := $(REPORT_HOOK) $(OPT_HOOK)
+# Estimates that follow the extraction rules, sourced by the clock tree stage once the tree is
+# built.
+TREE_HOOK := tools/hooks/tree_estimates.tcl
+export TREE_HOOK
+PNR_HOOKS := $(REPORT_HOOK) $(OPT_HOOK) $(TREE_HOOK)
 
 # Pictures are drawn by OpenROAD from the DEF, since it cannot read the layout tool's database.
 VIEW   = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -no_splash -exit
