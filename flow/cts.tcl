@@ -224,12 +224,12 @@ for {set round 0} {$round < 4} {incr round} {
     }
     puts [format "core_clk balance round %d: %d flip-flops from %.3f to %.3f ns, window %.3f to %.3f ns" \
         $round [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $low $high]
+    # A pin that the timer gives no arrival is left out of this record.
     foreach {pin count predicted} $inserted {
         set input $pin
         for {set i 0} {$i < $count} {incr i} { set input [[[driver_pin [$input getNet]] getInst] findITerm A] }
-        set input [pin_name $input]
-        puts [format "core_clk balance: %s delayed by %.3f ns for %.3f ns" [pin_name $pin] \
-            [expr {[clock_arrival [pin_name $pin] func_slow] - [clock_arrival $input func_slow]}] $predicted]
+        if {[catch {expr {[clock_arrival [pin_name $pin] func_slow] - [clock_arrival [pin_name $input] func_slow]}} delay]} continue
+        puts [format "core_clk balance: %s delayed by %.3f ns for %.3f ns" [pin_name $pin] $delay $predicted]
     }
     set inserted {}
     set changes 0
