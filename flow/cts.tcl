@@ -10,14 +10,19 @@ set block [ord::get_db_block]
 # are spread at the placement's low density, so clusters of 60 um held 2.9 clock pins on average
 # and the upper levels drove long wires to about 2,100 leaves. Clusters of 120 um need about a
 # third fewer tree cells, and each gate's registers still form their own clusters below it.
+# The spare flops and gates are kept from the repairs up to here, but the tree builder must
+# be free to reach them.
+foreach inst [$block getInsts] {
+    if {[string match spare_*_gate [$inst getName]] || [string match spare_*_flop* [$inst getName]]} { $inst setDoNotTouch 0 }
+}
 clock_tree_synthesis -sink_clustering_size $max_fanout -sink_clustering_max_diameter 120 -max_skew 0.15
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 
 # SPARE FLOPS
 # The tree builder leaves a clock of a few registers without a tree, so each spare gate that
-# drives its flops directly gets a buffer. From here on the spare flops and gates are kept
-# from the repairs.
+# drives its flops directly gets a buffer. The spare flops and gates are kept from the repairs
+# once the tree is balanced.
 set mended 0
 foreach gate [$block getInsts] {
     if {![string match spare_*_gate [$gate getName]]} continue
@@ -30,10 +35,24 @@ foreach gate [$block getInsts] {
         incr mended
     }
 }
-foreach inst [$block getInsts] {
-    if {[string match spare_*_gate [$inst getName]] || [string match spare_*_flop* [$inst getName]]} { $inst setDoNotTouch 1 }
-}
 puts "spare clock gates given a buffer: $mended"
+
+# The spare gate and its buffer put the spare flops about 0.25 ns behind the flops of the same
+# leaf, later than any other register. Each spare gate is hung one level higher in the tree,
+# where its net has room, and the balance below delays it again if that is too early.
+set raised 0
+foreach gate [$block getInsts] {
+    if {![string match spare_*_gate [$gate getName]]} continue
+    set clock [$gate findITerm CLK]
+    set driver [driver_pin [$clock getNet]]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {$parent eq "NULL" || [llength [$parent getITerms]] > $max_fanout} continue
+    $clock disconnect
+    $clock connect $parent
+    incr raised
+}
+puts "spare clock gates hung one level higher: $raised"
 
 # The layout tool's own setting that makes its wire estimates follow the extraction rules. The
 # SRAM clocks and the balance below are judged on these estimates, while the tree itself is built
@@ -292,10 +311,14 @@ for {set round 0} {$round < 4} {incr round} {
 puts "core_clk balance: $delays_added delay cells added, $buffers_sized buffers resized"
 
 # The repairs below and in later stages size every cell together, the tree's too, which undid
-# part of the balance. The tree's cells are kept from them from here on.
+# part of the balance. The tree's cells, and the spare flops and gates, are kept from them from
+# here on.
 foreach net [clock_nets $clock_root] {
     set driver [driver_pin $net]
     if {$driver ne "" && [is_tree_cell [$driver getInst]]} { [$driver getInst] setDoNotTouch 1 }
+}
+foreach inst [$block getInsts] {
+    if {[string match spare_*_gate [$inst getName]] || [string match spare_*_flop* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 detailed_placement
 

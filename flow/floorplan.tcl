@@ -116,15 +116,16 @@ foreach column_x [list $west_x $east_x] {
 # has no rows beside the lowest SRAMs, and the logic just below the gap is kept sparse.
 cut_rows_in [list [expr {$west_x + $sram_width + $sram_halo}] [expr {$block_bottom - $sram_row_clearance}] \
     [expr {$east_x - $sram_halo}] [expr {$block_bottom + $gap_foot_rows}]]
-cut_rows_in [list [expr {$west_x - $sram_halo}] [expr {$block_bottom - $sram_row_clearance - $block_foot}] \
-    [expr {$east_x + $sram_width + $sram_halo}] $block_bottom]
+cut_rows_in [list [expr {$west_x - $sram_halo - $block_foot_overhang}] [expr {$block_bottom - $sram_row_clearance - $block_foot}] \
+    [expr {$east_x + $sram_width + $sram_halo + $block_foot_overhang}] $block_bottom]
 set foot_blockage [odb::dbBlockage_create $block [dbu [expr {$west_x + $sram_width + $sram_halo}]] \
     [dbu [expr {$block_bottom - $gap_foot_depth}]] [dbu [expr {$east_x - $sram_halo}]] [dbu $block_bottom]]
 $foot_blockage setMaxDensity $gap_foot_density
 
-# The margin keeps the via stacks on the nearest rails out of the keep-out.
+# The margin keeps the via stacks on the nearest rails out of the keep-out. The lane inputs'
+# wires turn round its north-east corner, so the rows end further from its north and east edges.
 lassign $keepout x1 y1 x2 y2
-cut_rows_in [list $x1 $y1 [expr {$x2 + $keepout_margin}] [expr {$y2 + $keepout_margin}]]
+cut_rows_in [list $x1 $y1 [expr {$x2 + $keepout_margin + $block_foot}] [expr {$y2 + $keepout_margin + $block_foot}]]
 
 # KEEP-OUT
 # Reserved for the chip's process and temperature monitor: no cells and no wires on Metal1 to Metal4.
@@ -289,6 +290,13 @@ foreach inst [$block getInsts] {
     incr grouped_ties
 }
 puts "tie cells: $tie_count new, $grouped_ties grouped"
+
+# SPARE CELLS
+# The narrow outline reads the spare islands with the base outline's netlist. They are kept from
+# the repairs of placement, which had resized a spare flop, until flow/spares.tcl places them.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 
 # SAVE
 write_db $::env(STAGE_DIR)/$::env(TOP).odb

@@ -47,10 +47,12 @@ set sram_pair_gap 15.04
 set sram_column_gap 210.0
 set east_strip 340.0
 set sram_halo 2.0
-# Rows end 8 um further below the SRAM block than beside it. The foot of the column gap has no
+# Rows end 8 um further below the SRAM block than beside it, also 20 um past its west and east
+# edges, and 8 um further from the keep-out. The foot of the column gap has no
 # rows up to 70 um above the block's south edge, and the 60 um of logic below it at most 20% of
 # cells.
 set block_foot 8.0
+set block_foot_overhang 20.0
 set gap_foot_rows 70.0
 set gap_foot_depth 60.0
 set gap_foot_density 20

@@ -135,6 +135,11 @@ if {$::env(KEEP_CHAINS)} {
     global_connect
 }
 
+# The spare flops and gates are kept from the repairs once they are stitched.
+foreach inst [$block getInsts] {
+    if {[string match spare_*_gate [$inst getName]] || [string match spare_*_flop* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # SAVE
 write_db $::env(STAGE_DIR)/$::env(TOP).odb
 write_def $::env(STAGE_DIR)/$::env(TOP).def
