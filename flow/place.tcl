@@ -32,10 +32,9 @@ global_placement -timing_driven -routability_driven -density $density -pad_left 
 # CHANNEL FENCES
 # The wire model of global placement does not see that the SRAMs close Metal1 to Metal4, so it
 # leaves logic of other banks and of the readout in the channels, where every wire must pass a
-# channel mouth. The cells in a channel that are joined to its SRAM pins, the read-word registers
-# in it and the cells between the two are fenced into the channel, and placement goes on from the
-# present places, so the rest leave. The fences are removed again, so that later buffers may use
-# the channels.
+# channel mouth. The cells in a channel that are joined to its SRAM pins are fenced into the
+# channel, and placement goes on from the present places, so the rest leave. The fences are
+# removed again, so that later buffers may use the channels.
 proc joined {inst} {
     set found {}
     foreach iterm [$inst getITerms] {
@@ -67,18 +66,6 @@ dict for {bank srams} $pairs {
     set own {}
     foreach sram $srams {
         foreach inst [joined $sram] { if {[dict exists $inside $inst]} { dict set own $inst 1 } }
-    }
-    set registers [lmap inst [dict keys $inside] {
-        if {![regexp "^banks\\\\?\\\[$bank\\\\?\\\]\\.sram_pair\\.read_word" [$inst getName]]} continue
-        set inst
-    }]
-    foreach register $registers {
-        dict set own $register 1
-        foreach inst [joined $register] {
-            if {[dict exists $inside $inst] && [llength [lmap other [joined $inst] { if {![dict exists $own $other]} continue; set other }]]} {
-                dict set own $inst 1
-            }
-        }
     }
     set region [odb::dbRegion_create $block channel_$bank]
     $region setRegionType EXCLUSIVE
