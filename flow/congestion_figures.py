@@ -313,14 +313,15 @@ def main():
     lines.append("Overflow summed over tiles of %d x %d gcells." % (TILE, TILE))
     lines.append("")
     lines.append("%-32s %8s  %s" % ("tile (um)", "tracks", "centre"))
-    hottest = [index for index in np.argsort(-tiles, axis=None, kind="stable")[:HOT_SPOTS] if tiles.flat[index] > 0]
+    hottest = np.array([index for index in np.argsort(-tiles, axis=None, kind="stable")[:HOT_SPOTS]
+                        if tiles.flat[index] > 0], dtype=np.intp)
     for tile_row, tile_column in zip(*np.unravel_index(hottest, tiles.shape)):
         low = gcell_box(grid, tile_column * TILE, tile_row * TILE)
         high = gcell_box(grid, min(tile_column * TILE + TILE, shape[1]) - 1, min(tile_row * TILE + TILE, shape[0]) - 1)
         centre = (min(tile_column * TILE + TILE // 2, shape[1] - 1), min(tile_row * TILE + TILE // 2, shape[0] - 1))
         lines.append("%-32s %8d  %s" % ("(%.0f, %.0f) - (%.0f, %.0f)" % (low[0], low[1], high[2], high[3]),
                                         tiles[tile_row, tile_column], place_name(grid, *centre)))
-    if not hottest:
+    if not len(hottest):
         lines.append("none: no edge exceeds its adjusted capacity")
     lines.append("")
 
