@@ -8,9 +8,10 @@ the ``narrow`` outline for production. The function, clocking and floorplan are
 in the specification and the ports and registers in the interface document.
 These notes give what the chip needs to place, supply, time and fill the block.
 
-Figures name the run that made them. Run r16 built both outlines of release
-1.1 and their views, and the figures of these notes come from it. The release
-1.0 figures (run r08, commit 673ff91) are kept only where a table compares them.
+Figures name the run that made them. Run r20 built both outlines of release
+1.2 and their views (commit 5f1921b), and the figures of these notes come from
+it. The release 1.1 figures (run r16, commit 6703805) and the release 1.0 figures
+(run r08, commit 673ff91) are kept only where a table compares them.
 An earlier layout (run r04), before the SRAM channels were widened from 50 to
 60 um and the gap between the SRAM columns from 150 to 210 um, is not the one
 delivered.
@@ -66,7 +67,7 @@ clock arrival lies nearest the mean at every corner (``-reference_pin``). The
 views name the port driver by its cell alone and refer to no file. The make rule
 fails if a view sources a file or names the installation.
 
-.. list-table:: Reference registers of the SDC views (r16)
+.. list-table:: Reference registers of the SDC views (r20)
    :header-rows: 1
 
    * - outline
@@ -74,16 +75,16 @@ fails if a view sources a file or names the installation.
      - reference register clock pin
    * - base
      - ``core_clk``
-     - ``crossbar.port_energies[147]$_DFF_PP0_/CLK``
+     - ``split.contribution_banks[55]$_DFF_PP0_/CLK``
    * - base
      - ``apb_clk``
-     - ``registers.apb_prdata[18]$_DFF_PP0_/CLK``
+     - ``registers.apb_prdata[1]$_DFF_PP0_/CLK``
    * - narrow
      - ``core_clk``
-     - ``banks[5].accum.towers[2].presum[11]$_DFF_PP0_/CLK``
+     - ``lanes[5].lane_out.buffer[235]$_DFF_PP0_/CLK``
    * - narrow
      - ``apb_clk``
-     - ``registers.apb_prdata[8]$_DFF_PP0_/CLK``
+     - ``registers.apb_prdata[7]$_DFF_PP0_/CLK``
 
 Each Liberty view comes from a session that holds only its own corner's
 libraries and parasitics, and is written from the ``func`` view without the port
@@ -91,11 +92,11 @@ drivers. The timing models carry no path exception at the ports. These are
 listed, each with its reason, in ``akialoa_ctr_boundary.sdc`` and under Boundary
 exceptions below.
 
-Read back on the views alone, the functional timing of the base is +0.310 ns of
-setup slack at the slow corner and +0.072 ns of hold slack at the fast corner.
-The narrow outline gives +0.334 ns and +0.104 ns (both r16). Sign-off's own
-extraction gives +0.401 ns and +0.114 ns in the base outline (run r16) and the
-figures of the narrow outline in run r17.
+Read back on the views alone, the functional timing of the base is +0.484 ns of
+setup slack at the slow corner and +0.096 ns of hold slack at the fast corner.
+The narrow outline gives +0.363 ns and +0.103 ns (both r20). Sign-off's own
+extraction gives +0.527 ns and +0.105 ns in the base outline and +0.400 ns and
++0.112 ns in the narrow one (run r21).
 
 The LEF and the three Liberty views of each outline are also kept in the
 repository, in ``views/base`` and ``views/narrow``. ``make OUTLINE=<outline>
@@ -122,19 +123,19 @@ Outline
      - 540 x 385 at the south-west corner
      - the same
    * - standard cells without fill and decap (um2)
-     - 859,733
-     - 849,740
+     - 866,801
+     - 865,287
    * - SRAMs (um2)
      - 807,826
      - 807,826
    * - utilization, keep-out excluded
-     - 41.32%
-     - 47.04%
+     - 41.49%
+     - 47.53%
    * - utilization over the whole core
-     - 39.39%
-     - 44.54%
+     - 39.55%
+     - 45.00%
 
-All figures are of run r16. Utilization is the area of the standard cells
+Cell areas are sign-off's (run r21), and utilization the flow's (run r20). Utilization is the area of the standard cells
 (without fill and decap) and the SRAMs over the core area less the keep-out,
 which takes 198,010 um2 of the core. The narrow outline gives the DAQ readout
 buffer to the north a full-width strip of 210 um from our north edge. It is laid
@@ -227,21 +228,24 @@ chip's grid down to the straps.
      - run
    * - base
      - 1.5% (18 mV)
-     - 0.154% (1.84 mV)
-     - 40.63 mW, workload traffic
-     - r16
+     - 0.182% (2.19 mV)
+     - 43.30 mW, workload traffic
+     - r21
    * - narrow
      - 1.5% (18 mV)
-     - 0.205% (2.46 mV)
-     - 40.29 mW, workload traffic
-     - r17
+     - 0.184% (2.21 mV)
+     - 42.14 mW, workload traffic
+     - r21
 
 Sign-off computes the drop with ideal supplies on the TopMetal1 pins (16 shapes
 of VDD and 17 of VSS in the base outline), at the power of its simulated
 workload at the signed-off period. From release 1.1 that power is taken over
 the workload's traffic, from 6,475 to 16,598 ns of the run, where every lane is
-valid. Over the whole run, map writes and register reads included, the block
-draws 24.13 mW (base) and 24.02 mW (narrow) at the typical corner (run r16).
+valid. Over the whole run, map writes and register reads included, release 1.1
+drew 24.13 mW (base) and 24.02 mW (narrow) at the typical corner (run r16); this
+was not measured again for release 1.2. The spare cells draw 0.664 mW of the
+base outline's power in the traffic window, since their flip-flops and gates
+are clocked in every mode.
 
 Clocks
 ======
@@ -265,90 +269,90 @@ the latest less the earliest flip-flop.
    * - base
      - ``core_clk``
      - slow
-     - 1.732
-     - 1.588
-     - 1.999
-     - 0.411
+     - 2.004
+     - 1.938
+     - 2.114
+     - 0.176
    * - base
      - ``core_clk``
      - typical
-     - 1.090
-     - 0.996
-     - 1.230
-     - 0.235
+     - 1.255
+     - 1.212
+     - 1.331
+     - 0.118
    * - base
      - ``core_clk``
      - fast
-     - 0.728
-     - 0.661
-     - 0.799
-     - 0.139
+     - 0.835
+     - 0.800
+     - 0.885
+     - 0.085
    * - base
      - ``apb_clk``
      - slow
-     - 0.580
-     - 0.576
-     - 0.597
-     - 0.020
+     - 0.761
+     - 0.756
+     - 0.772
+     - 0.015
    * - base
      - ``apb_clk``
      - typical
-     - 0.360
-     - 0.359
-     - 0.366
+     - 0.468
+     - 0.465
+     - 0.474
      - 0.008
    * - base
      - ``apb_clk``
      - fast
-     - 0.234
-     - 0.233
-     - 0.235
-     - 0.002
-   * - narrow
-     - ``core_clk``
-     - slow
-     - 1.810
-     - 1.701
-     - 2.003
+     - 0.299
+     - 0.296
      - 0.302
+     - 0.005
+   * - narrow
+     - ``core_clk``
+     - slow
+     - 1.718
+     - 1.650
+     - 1.813
+     - 0.163
    * - narrow
      - ``core_clk``
      - typical
-     - 1.122
-     - 1.058
-     - 1.220
-     - 0.161
+     - 1.086
+     - 1.033
+     - 1.152
+     - 0.119
    * - narrow
      - ``core_clk``
      - fast
-     - 0.730
-     - 0.689
-     - 0.787
-     - 0.098
+     - 0.728
+     - 0.684
+     - 0.772
+     - 0.088
    * - narrow
      - ``apb_clk``
      - slow
-     - 0.696
-     - 0.686
-     - 0.700
-     - 0.014
+     - 0.612
+     - 0.604
+     - 0.622
+     - 0.019
    * - narrow
      - ``apb_clk``
      - typical
-     - 0.437
-     - 0.431
-     - 0.439
-     - 0.009
+     - 0.378
+     - 0.373
+     - 0.383
+     - 0.010
    * - narrow
      - ``apb_clk``
      - fast
-     - 0.293
-     - 0.288
-     - 0.295
-     - 0.007
+     - 0.243
+     - 0.240
+     - 0.248
+     - 0.008
 
-Figures of run r16. Both outlines have 6,172 flip-flops on ``core_clk`` and 73
-on ``apb_clk``.
+Figures of run r20. Both outlines have 6,232 flip-flops on ``core_clk``, 60 of
+them spare, and 73 on ``apb_clk``.
 
 The sixteen SRAM clock pins are clocked ahead of the flip-flops, as planned, so
 that the read path gains time and the hold at the SRAM inputs is eased.
@@ -363,36 +367,36 @@ that the read path gains time and the hold at the SRAM inputs is eased.
      - ahead of the flip-flops' mean (ns)
    * - base
      - slow
-     - 1.066 to 1.425
-     - 0.359
-     - 0.307 to 0.666
+     - 1.366 to 1.448
+     - 0.082
+     - 0.556 to 0.638
    * - base
      - typical
-     - 0.671 to 0.912
-     - 0.241
-     - 0.178 to 0.419
+     - 0.848 to 0.904
+     - 0.056
+     - 0.351 to 0.407
    * - base
      - fast
-     - 0.453 to 0.620
-     - 0.167
-     - 0.108 to 0.274
+     - 0.560 to 0.603
+     - 0.043
+     - 0.232 to 0.275
    * - narrow
      - slow
-     - 1.045 to 1.257
-     - 0.212
-     - 0.553 to 0.766
+     - 1.079 to 1.170
+     - 0.091
+     - 0.548 to 0.639
    * - narrow
      - typical
-     - 0.640 to 0.786
-     - 0.147
-     - 0.336 to 0.483
+     - 0.687 to 0.747
+     - 0.059
+     - 0.340 to 0.399
    * - narrow
      - fast
-     - 0.408 to 0.516
-     - 0.108
-     - 0.214 to 0.322
+     - 0.469 to 0.510
+     - 0.040
+     - 0.218 to 0.259
 
-Figures of run r16.
+Figures of run r20.
 
 Port timing
 ===========
@@ -422,23 +426,23 @@ earliest time.
    * - base
      - ``in_*``
      - 2.85 ns, ``core_clk``
-     - 7.260 / 7.168 / 7.095
-     - 1.039 / 0.681 / 0.473
+     - 7.369 / 7.247 / 7.176
+     - 1.345 / 0.858 / 0.584
    * - base
      - APB inputs
      - 10 ns, ``apb_clk``
-     - 17.829 / 18.604 / 19.035
-     - 0.197 / 0.149 / 0.109
+     - 17.708 / 18.524 / 18.966
+     - 0.389 / 0.263 / 0.176
    * - narrow
      - ``in_*``
      - 2.85 ns, ``core_clk``
-     - 7.247 / 7.127 / 7.057
-     - 0.987 / 0.642 / 0.439
+     - 7.007 / 7.048 / 7.075
+     - 1.018 / 0.680 / 0.487
    * - narrow
      - APB inputs
      - 10 ns, ``apb_clk``
-     - 16.957 / 18.115 / 18.754
-     - 0.142 / 0.124 / 0.118
+     - 17.072 / 18.159 / 18.764
+     - 0.095 / 0.083 / 0.077
 
 .. list-table:: Outputs, ns after the edge at the clock pin (slow / typical / fast)
    :header-rows: 1
@@ -451,41 +455,41 @@ earliest time.
    * - base
      - ``out_*``, ``status_*``
      - 3.2 ns, ``core_clk``
-     - 3.671 / 2.238 / 1.428
-     - 2.126 / 1.330 / 0.884
+     - 4.269 / 2.579 / 1.631
+     - 2.509 / 1.563 / 1.038
    * - base
      - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq_conflict``
      - 10 ns, ``apb_clk``
-     - 2.639 / 1.568 / 0.958
-     - 1.033 / 0.640 / 0.418
+     - 3.280 / 1.937 / 1.175
+     - 1.224 / 0.756 / 0.490
    * - narrow
      - ``out_*``, ``status_*``
      - 3.2 ns, ``core_clk``
-     - 3.710 / 2.241 / 1.410
-     - 2.216 / 1.364 / 0.899
+     - 3.604 / 2.195 / 1.403
+     - 2.720 / 1.690 / 1.109
    * - narrow
      - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq_conflict``
      - 10 ns, ``apb_clk``
-     - 3.128 / 1.853 / 1.134
-     - 1.338 / 0.823 / 0.537
+     - 3.901 / 2.250 / 1.353
+     - 1.305 / 0.789 / 0.505
 
-Figures of run r16. Against the budgets, the least setup slack at a port is
-1.742 ns in the base and 1.788 ns in the narrow outline, both at the lane outputs
-at the slow corner. The least hold slack is 0.072 ns in the base and 0.104 ns in
-the narrow outline, both at the lane outputs at the fast corner.
+Figures of run r20. Against the budgets, the least setup slack at a port is
+1.467 ns in the base and 1.776 ns in the narrow outline, both at the lane outputs
+at the slow corner. The least hold slack is 0.102 ns in the base and 0.149 ns in
+the narrow outline, both at the APB inputs at the fast corner.
 
 In the ``shift`` mode every port but ``scan_mode`` has a 10 ns input or output
 budget on its 20 ns clock, and ``scan_en`` is timed with it. The shift view gives
 these, and the Liberty views do not cover that mode.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-The table compares the clock and port figures of release 1.0 (run r08) with
-those of release 1.1 (run r16). The lane inputs are ``in_*`` and the lane
-outputs ``out_*`` and ``status_*``.
+The table compares the clock and port figures of release 1.1 (run r16) with
+those of release 1.2 (run r20), and gives release 1.0's (run r08) beside them.
+The lane inputs are ``in_*`` and the lane outputs ``out_*`` and ``status_*``.
 
-.. list-table:: Release 1.0 -> release 1.1 (difference), ns
+.. list-table:: Release 1.1 -> release 1.2 (difference), and release 1.0, ns
    :header-rows: 1
 
    * - outline
@@ -498,71 +502,75 @@ outputs ``out_*`` and ``status_*``.
      - APB output held until
    * - base
      - slow
-     - 1.877 -> 1.732 (-0.145)
-     - 1.260 -> 1.039 (-0.221)
-     - 7.355 -> 7.260 (-0.095)
-     - 3.748 -> 3.671 (-0.077)
-     - 2.465 -> 2.126 (-0.339)
-     - 1.054 -> 1.033 (-0.021)
+     - 1.732 -> 2.004 (+0.272), 1.0 1.877
+     - 1.039 -> 1.345 (+0.306), 1.0 1.260
+     - 7.260 -> 7.369 (+0.109), 1.0 7.355
+     - 3.671 -> 4.269 (+0.598), 1.0 3.748
+     - 2.126 -> 2.509 (+0.383), 1.0 2.465
+     - 1.033 -> 1.224 (+0.191), 1.0 1.054
    * - base
      - typical
-     - 1.152 -> 1.090 (-0.062)
-     - 0.800 -> 0.681 (-0.119)
-     - 7.222 -> 7.168 (-0.054)
-     - 2.254 -> 2.238 (-0.016)
-     - 1.505 -> 1.330 (-0.175)
-     - 0.652 -> 0.640 (-0.012)
+     - 1.090 -> 1.255 (+0.165), 1.0 1.152
+     - 0.681 -> 0.858 (+0.177), 1.0 0.800
+     - 7.168 -> 7.247 (+0.079), 1.0 7.222
+     - 2.238 -> 2.579 (+0.341), 1.0 2.254
+     - 1.330 -> 1.563 (+0.233), 1.0 1.505
+     - 0.640 -> 0.756 (+0.116), 1.0 0.652
    * - base
      - fast
-     - 0.741 -> 0.728 (-0.013)
-     - 0.549 -> 0.473 (-0.076)
-     - 7.159 -> 7.095 (-0.064)
-     - 1.414 -> 1.428 (+0.014)
-     - 0.971 -> 0.884 (-0.087)
-     - 0.425 -> 0.418 (-0.007)
+     - 0.728 -> 0.835 (+0.107), 1.0 0.741
+     - 0.473 -> 0.584 (+0.111), 1.0 0.549
+     - 7.095 -> 7.176 (+0.081), 1.0 7.159
+     - 1.428 -> 1.631 (+0.203), 1.0 1.414
+     - 0.884 -> 1.038 (+0.154), 1.0 0.971
+     - 0.418 -> 0.490 (+0.072), 1.0 0.425
    * - narrow
      - slow
-     - 1.893 -> 1.810 (-0.083)
-     - 1.385 -> 0.987 (-0.398)
-     - 7.242 -> 7.247 (+0.005)
-     - 3.798 -> 3.710 (-0.088)
-     - 2.385 -> 2.216 (-0.169)
-     - 1.230 -> 1.338 (+0.108)
+     - 1.810 -> 1.718 (-0.092), 1.0 1.893
+     - 0.987 -> 1.018 (+0.031), 1.0 1.385
+     - 7.247 -> 7.007 (-0.240), 1.0 7.242
+     - 3.710 -> 3.604 (-0.106), 1.0 3.798
+     - 2.216 -> 2.720 (+0.504), 1.0 2.385
+     - 1.338 -> 1.305 (-0.033), 1.0 1.230
    * - narrow
      - typical
-     - 1.178 -> 1.122 (-0.056)
-     - 0.876 -> 0.642 (-0.234)
-     - 7.175 -> 7.127 (-0.048)
-     - 2.313 -> 2.241 (-0.072)
-     - 1.491 -> 1.364 (-0.127)
-     - 0.756 -> 0.823 (+0.067)
+     - 1.122 -> 1.086 (-0.036), 1.0 1.178
+     - 0.642 -> 0.680 (+0.038), 1.0 0.876
+     - 7.127 -> 7.048 (-0.079), 1.0 7.175
+     - 2.241 -> 2.195 (-0.046), 1.0 2.313
+     - 1.364 -> 1.690 (+0.326), 1.0 1.491
+     - 0.823 -> 0.789 (-0.034), 1.0 0.756
    * - narrow
      - fast
-     - 0.769 -> 0.730 (-0.039)
-     - 0.602 -> 0.439 (-0.163)
-     - 7.143 -> 7.057 (-0.086)
-     - 1.465 -> 1.410 (-0.055)
-     - 0.969 -> 0.899 (-0.070)
-     - 0.485 -> 0.537 (+0.052)
+     - 0.730 -> 0.728 (-0.002), 1.0 0.769
+     - 0.439 -> 0.487 (+0.048), 1.0 0.602
+     - 7.057 -> 7.075 (+0.018), 1.0 7.143
+     - 1.410 -> 1.403 (-0.007), 1.0 1.465
+     - 0.899 -> 1.109 (+0.210), 1.0 0.969
+     - 0.537 -> 0.505 (-0.032), 1.0 0.485
 
-The chip must re-time every move over 0.1 ns with the release 1.1 views. These
+The chip must re-time every move over 0.1 ns with the release 1.2 views. These
 moves are:
 
-- The mean insertion delay of ``core_clk`` in the base fell by 0.145 ns at the
-  slow corner.
-- The earliest arrival at the lane inputs is 0.221 ns earlier at the slow and
-  0.119 ns earlier at the typical corner in the base, and 0.398, 0.234 and
-  0.163 ns earlier at the slow, typical and fast corners in the narrow outline.
-  This eases the hold requirement at those inputs.
-- The held-until time of the lane outputs is 0.339 ns earlier at the slow and
-  0.175 ns earlier at the typical corner in the base, and 0.169 and 0.127 ns
-  earlier at the same corners in the narrow outline. The chip's hold check on
-  the lane outputs loses as much margin at these corners.
-- The held-until time of the narrow outline's APB outputs is 0.108 ns later at
+- The mean insertion delay of ``core_clk`` in the base rose by 0.272, 0.165 and
+  0.107 ns at the slow, typical and fast corners, since the balanced tree
+  delays its early branches to its latest ones. In the narrow outline it moved
+  by less than 0.1 ns.
+- In the base, the lane inputs' earliest arrival is 0.306, 0.177 and 0.111 ns
+  later at the slow, typical and fast corners, which tightens the chip's hold
+  at those inputs by as much, and their latest arrival 0.109 ns later at the
+  slow corner. In the narrow outline the latest arrival is 0.240 ns earlier at
   the slow corner.
-
-The gated branches and the new clock tree moved the flip-flops' clock arrivals,
-and the lane outputs now come from a send register behind its own clock gate.
+- The lane outputs are valid later in the base: 0.598, 0.341 and 0.203 ns at
+  the slow, typical and fast corners. In the narrow outline they are valid
+  0.106 ns earlier at the slow corner.
+- The lane outputs hold their value longer: 0.383, 0.233 and 0.154 ns at the
+  slow, typical and fast corners in the base and 0.504, 0.326 and 0.210 ns in
+  the narrow outline. Their held-until time is now above release 1.0's at
+  every corner of both outlines, so the hold margin that release 1.1 took from
+  the chip is back.
+- The base outline's APB outputs hold 0.191 and 0.116 ns longer at the slow and
+  typical corners.
 
 Boundary exceptions
 ===================
@@ -603,9 +611,9 @@ the block instance's pins, in the ``func`` mode unless stated.
      - the tester keeps scan mode on for the whole test, so the resets come
        straight from their pins
 
-Inside the block the reset pins reach their clears within 0.947 ns at the slow
-corner in the base and 1.443 ns in the narrow outline, against the bound of one
-``core_clk`` period (r16). The clock crossings inside the block carry their own
+Inside the block the reset pins reach their clears within 1.020 ns at the slow
+corner in the base and 1.017 ns in the narrow outline, against the bound of one
+``core_clk`` period (r20). The clock crossings inside the block carry their own
 bounds and need nothing at the chip.
 
 Resets
@@ -627,8 +635,61 @@ by ``apb_clk``, and no chain crosses between the clocks. In scan shift both
 clocks run at 50 MHz with ``scan_mode`` held at 1. ``scan_en`` also drives the
 test enable of every clock gate. In ``scan_mode`` the resets come straight from
 their pins. The chain lengths of each outline are listed under Generated
-tables. Both outlines have 561 flip-flops in each of chains 0, 1 and 4 to 9,
-560 in chain 2, 562 in each of chains 3 and 10 and 73 in chain 11 (r16).
+tables. Both outlines have 566 flip-flops in each of chains 0, 2, 4, 6 and 8,
+567 in each of chains 1, 3, 5, 7, 9 and 10, and 73 in chain 11 (r20). The 60
+spare flip-flops are on the ``core_clk`` chains.
+
+Spare cells
+===========
+
+Each outline carries 30 islands of spare cells for a later metal-only change,
+about 1% of its placed cells. The islands lie on a staggered lattice over the
+standard-cell rows, so that every row segment, in the channels and strips too,
+lies within 150 um of an island's centre. None lies in an SRAM channel, within
+40 um of a channel's mouth, at the foot of the column gap, over an SRAM or in
+the keep-out. Three islands stand in the column gap, the only rows that no
+other island reaches. Both outlines hold the same cells under the same names,
+each placed on its own rows, and ``views/<outline>/spares.csv`` lists every one
+with its cell, place and island (written by ``make views``).
+
+.. list-table:: One island, ``spare_<island>_*``
+   :header-rows: 1
+
+   * - cells
+     - names
+     - connections
+   * - 2 ``sg13g2_sdfrbpq_1``
+     - ``flop0``, ``flop1``
+     - D tied low, RESET_B tied high, SCE on ``scan_en``, SCD and Q in a scan
+       chain, CLK from the island's clock gate through ``clock_buffer*``
+   * - 1 ``sg13g2_slgcp_1``
+     - ``gate``
+     - CLK on the ``core_clk`` tree, GATE tied high, SCE on ``scan_en``
+   * - ``nand2_1``, ``nor2_1``, 2 ``inv_1``, ``a21oi_1``, ``o21ai_1``,
+       ``xor2_1``, ``mux2_1``, ``buf_1``
+     - ``nand0``, ``nor0``, ``inverter0``, ``inverter1``, ``aoi0``, ``oai0``,
+       ``xor0``, ``mux0``, ``buffer0``
+     - inputs tied low, outputs open
+   * - 3 ``sg13g2_antennanp``
+     - ``diode0`` to ``diode2``
+     - unconnected
+   * - 3 ``sg13g2_tielo``, 1 ``sg13g2_tiehi``
+     - ``tielo0`` to ``tielo2``, ``tiehi0``
+     - at most eight pins each
+
+The spare flip-flops are clocked in every mode, so that full scan and the
+clock checks hold with them in. Their gate's functional enable is tied high
+rather than low: with the enable low, the functional mode's constant on
+``scan_en`` stops their clock and leaves them unclocked. A change that needs a
+gated register can move GATE to its own enable. The spares, their ties and
+their clock are routed, and the repairs of the flow leave them as they are.
+
+For a metal-only change, an input is taken off its tie net and joined to the
+new signal, and an output is routed to its new loads. A spare flip-flop keeps
+its place in its scan chain. Such a change cannot add cells, so a long new
+wire that breaks the antenna rule is mended with the island's diodes or by a
+change of layer. The check ``checks/spare_check`` counts the spares of each
+kind in each island, their ties, clocks and chains, and their spread.
 
 Fill
 ====
@@ -639,9 +700,9 @@ chip-level fill, on every layer, and we reserve no fill blockage in the block.
 
 Fill adds capacitance to the block's signal wires, which neither sign-off nor
 the views see. The slow-corner views already carry 1.12 times the nominal
-capacitance, and keep +0.310 ns of setup slack in the base and +0.334 ns in the
+capacitance, and keep +0.484 ns of setup slack in the base and +0.363 ns in the
 narrow outline. We read the views again with 5, 10 and 20% more capacitance on
-every net at the slow and fast corners (r16).
+every net at the slow and fast corners (r20).
 
 .. list-table:: Setup slack at the slow corner and hold slack at the fast corner, views of each outline
    :header-rows: 1
@@ -652,41 +713,40 @@ every net at the slow and fast corners (r16).
      - narrow setup (ns)
      - narrow hold (ns)
    * - none
-     - +0.310
-     - +0.072
-     - +0.334
-     - +0.104
+     - +0.484
+     - +0.096
+     - +0.363
+     - +0.103
    * - 5%
-     - +0.271
-     - +0.071
-     - +0.285
-     - +0.107
+     - +0.379
+     - +0.098
+     - +0.311
+     - +0.104
    * - 10%
-     - +0.235
-     - +0.071
-     - +0.236
-     - +0.109
+     - +0.160
+     - +0.100
+     - +0.260
+     - +0.105
    * - 20%
-     - -0.006
-     - +0.070
-     - -0.088
-     - +0.112
+     - -0.272
+     - +0.101
+     - -0.055
+     - +0.106
 
-Hold hardly moves. Setup falls by less than 0.05 ns for each of the first two
-steps and much faster beyond 10%, and at 20% both outlines fail setup, the base
-by 0.006 ns and the narrow outline by 0.088 ns. In run r16 setup was repaired on
-the routed database against 1.232 times the nominal capacitance, which is the
-10% line. We therefore allow fill to add at most 10% to the capacitance of any
-of the block's signal nets. That costs 0.075 ns of setup slack in the base and
-0.098 ns in the narrow outline, leaving +0.235 ns and +0.236 ns. The chip must
-show this bound for its fill, for example by keeping fill apart from signal
-wires as its fill rules allow.
+Hold hardly moves. Setup falls faster with each step, and at 20% both outlines
+fail setup, the base by 0.272 ns and the narrow outline by 0.055 ns. In run r20
+setup was repaired on the routed database against 1.232 times the nominal
+capacitance, which is the 10% line. We therefore allow fill to add at most 10% to
+the capacitance of any of the block's signal nets, which leaves +0.160 ns in the
+base and +0.260 ns in the narrow outline. The chip must show this bound for its
+fill, for example by keeping fill apart from signal wires as its fill rules
+allow.
 
 Not checked
 ===========
 
-The sign-off runs of release 1.1 are in the record of run r16. Sign-off does
-not check:
+The sign-off runs of release 1.2 are in the record of runs r20 to r22. Sign-off
+does not check:
 
 - the density rules, since no metal or Activ fill is drawn,
 - the inside of the SRAMs, which are black boxes to DRC and LVS,
@@ -697,7 +757,7 @@ not check:
   build by the rebuilt check, and the LEF's keep-out by ``checks/lef_keepout``.
 
 The figures of the clock, port and fill sections come from the views and the
-flow's extraction (run r16), not from sign-off's.
+flow's extraction (run r20), not from sign-off's.
 
 Generated tables
 ================

@@ -453,6 +453,14 @@ A_DOUT may drive 64 fF, so the read registers sit at the DOUT pins behind at
 most one 2:1 pair select) and the DIN and BM hold of up to 1.05 ns. The skew is
 checked at the first placement.
 
+The tree builder balances the gated branches against the free ones only
+coarsely. The clock tree stage therefore estimates wires with the extraction
+rules, gives each long tree net a driver sized for its length, and delays every
+branch that ends wholly early at its highest tree pin, which is the gate's clock
+pin where a whole gated branch is early, so that the registers arrive within
+0.13 ns of the latest at placement. The tree is then kept from the later
+repairs.
+
 Resets
 ======
 
@@ -607,6 +615,17 @@ needed (run r07), and 60 um give the 20% more. Global placement is kept out of
 the gap by a soft blockage, so that its tracks serve the words that pass
 through it.
 
+A channel holds only its bank's SRAM interface. Global placement does not see
+that the SRAMs close Metal1 to Metal4, and left logic of other banks and of the
+readout in the channels, the lowest ones above all, where each of its wires
+passed a channel mouth twice (run r19). After the first global placement the
+cells in a channel that are joined to its SRAM pins are fenced into it, the
+rest are placed again from where they stand, and the fences are removed so
+that later buffers may use the channels. The words of the mouths turn south
+along the block's edge, so rows end 11 um below the block (3 um beside it),
+also 20 um past its west and east edges, the gap has no rows beside the lowest
+SRAMs, and the 60 um of logic below the gap hold at most 20% of cells.
+
 Logic band
 ----------
 
@@ -627,7 +646,21 @@ cell is placed there, and Metal1 to Metal4 carry no wire or via there. The rows
 are cut in the keep-out before the power grid is built, so no followpin or via
 stack enters it, and it is a routing blockage on Metal1 to Metal4. Metal5 and
 TopMetal1 may pass over it without vias. Our floorplan check reads cells, wires
-and vias in the keep-out. The keep-out does not move in the narrow outline.
+and vias in the keep-out. The keep-out does not move in the narrow outline. The
+rows end 10 um from its north and east edges, where the lane inputs' wires turn
+round its corner.
+
+Spare cells
+-----------
+
+Each outline carries 30 islands of spare cells for metal-only changes, about 1%
+of the placed cells, on a lattice over the rows such that every row segment
+lies within 150 um of an island's centre. An island holds two scan flip-flops
+behind a spare clock gate, two-input NAND and NOR, two inverters, an AND-OR-
+invert, an OR-AND-invert, an XOR, a two-input mux, a buffer, three antenna
+diodes and its tie cells. No island lies in a channel, near a channel mouth,
+at the foot of the gap or in the keep-out. The integration notes list the cells
+and how a change reaches them.
 
 Pins
 ----
