@@ -13,7 +13,9 @@ first layouts of the gated RTL.
 Bench runs are named by their run in the testbench (``+test=NAME``), and flow
 runs by the step or run record that shows the case. The last column gives the
 result as of the sign-off run r04 for R1 to R12, of runs r07 to r11 for
-R13 to R20, and of runs r13 to r18 for P1 to P5 and R21 to R27.
+R13 to R20, and of runs r13 to r18 for P1 to P5 and R21 to R27. Release 1.1 was
+read again as production base layers (L1 to L4), and the plan of release 1.2 was
+reviewed against it (Q1 to Q4); their results are those of runs r19 to r22.
 
 .. list-table::
    :header-rows: 1
@@ -296,6 +298,83 @@ R13 to R20, and of runs r13 to r18 for P1 to P5 and R21 to R27.
      - Leaf clusters span 120 um in place of 60.
      - runs r15, r16
      - 1,725 tree cells with 1,303 leaves in the base, 9.123 mW in the window
+   * - L1
+     - Global routing of release 1.1 ended 1,096 tracks (base) and 202 tracks
+       (narrow) over the adjusted capacity, at the west mouths of the lowest
+       SRAM channels, so the router's detours and the routed parasitics of a
+       later change are hard to foresee.
+     - high
+     - Each channel keeps only the cells joined to its SRAM pins, the foot of
+       the column gap and a band below the SRAM block have no rows, and the
+       router routes every net alike. ``checks/overflow_check`` fails on any
+       overflow of the last global route.
+     - run r19, ``make signoff``
+     - base: no overflow (from 1,096 tracks); narrow: 6 tracks (from 202), listed, check fails, 1.2 not signed off (r20, r21)
+   * - L2
+     - The gated branches reached their registers up to 0.26 ns before the
+       free registers that launch into them: skew 0.385 ns against 0.260 in
+       1.0, bank 3's SRAM clocked only 0.307 ns ahead, the lane outputs held
+       0.339 ns less.
+     - high
+     - The tree stage reads the extraction rules, sizes the drivers of long
+       tree nets and delays early branches at their highest pin, the gate's
+       clock pin where a whole gated branch is early. The tree's cells are
+       kept from later repairs. SRAM taps may lie 750 um from the clock pin.
+     - runs r20, r21
+     - skew 0.193 ns (base) and 0.193 ns (narrow); SRAMs 0.548 to 0.639 ns ahead at the slow corner; lane outputs held at least as long as in 1.0; tree power +2.135 mW (base), over the 0.5 mW allowed
+   * - L3
+     - Synthesis warned that the lane buffer's read could index past its 240
+       bits.
+     - low
+     - The read shifts the buffer with 16 zero bits below it, within its
+       width. The 1.2 RTL is proved equal to 1.1's (``make equiv-release``).
+     - ``make equiv-release``, bench
+     - warning gone; both proofs EQUIVALENT, 5,114 points; 15 of 15 bench items
+   * - L4
+     - A mutant (a stuck SRAM read select of bank 4) counted as a survivor on a
+       proof that timed out while the machine ran two layouts.
+     - medium
+     - Decided on the 1.2 RTL within the whole sign-off runs. Its proof is
+       bounded in CPU seconds, which ``patience`` does not lengthen, so
+       ``patience`` is not set.
+     - ``make signoff``, release runs
+     - mutant 105 set aside by the RAM rule in the whole runs of both outlines; 29 of 30 and 19 of 20 (r21)
+   * - Q1
+     - Spare flip-flops with tied clocks would be unclocked for the flow's
+       checks, off the scan chains, and a dont_touch flop stops the tree
+       builder.
+     - high
+     - Each island's flops are clocked from ``core_clk`` through a spare clock
+       gate with its test enable on ``scan_en``, their reset is held inactive
+       and they are stitched into the chains. The gate's functional enable is
+       tied high, since tied low the functional mode's constant on
+       ``scan_en`` left them unclocked. They are kept from repairs except
+       while the tree is built.
+     - scan shift, floorplan check, ``checks/spare_check``, sign-off clocks
+     - 60 spare flops on the chains, scan shift and scan coverage pass, sign-off clocks and constrained pass (r21); enable tied high, listed
+   * - Q2
+     - A zero-overflow check and a listed fallback contradict, and the stage
+       wrote its last route's report only when it repaired.
+     - medium
+     - The stage writes the last route's report in every case and the check
+       reads it. Zero overflow is an exit criterion of release 1.2.
+     - ``checks/overflow_check``, ``make overflow-check-fault``
+     - the check fails on r16 (1,096 and 202 tracks) and on the damaged copy; r21: base passes, narrow fails
+   * - Q3
+     - A metal-only change cannot add antenna diodes.
+     - medium
+     - Each island holds three unconnected antenna diodes, and the integration
+       notes say how a metal-only change repairs antennas.
+     - ``checks/spare_check``
+     - 3 diodes in each of 30 islands, counted by the check (r21)
+   * - Q4
+     - The third mutant's verdict may flip between a quiet run and the runs
+       that sign the release off.
+     - medium
+     - Decided within ``make signoff`` and the release runs; the proof's CPU
+       bound was measured quiet and under load.
+     - ``make signoff``, release runs
+     - mutant 105 set aside in both outlines' runs of r21 and of both release runs (r22)
 
 The review also recomputed the number formats, split conservation, sum widths,
 bank skew and port count, crossbar priority, write latency, ping-pong

@@ -33,3 +33,7 @@ and area the standard-cell area without fill.
    r16, 6703805, "both outlines; base whole sign-off: SIGNOFF PASS", "+0.401, +0.521", 0, "+0.114, +0.125", "1,096 and 202 tracks", 0, "859,733 and 849,740", r16_release_1_1.rst
    r17, 6703805, "make signoff, clean checkout: SIGNOFF PASS, both outlines", "+0.401, +0.521", 0, "+0.114, +0.125", "1,096 and 202 tracks", 0, "859,733 and 849,740", r16_release_1_1.rst
    r18, 1aaf9a7, "signoff --release, both outlines: SIGNOFF PASS", "+0.401, +0.521", 0, "+0.114, +0.125", "1,096 and 202 tracks", 0, "859,733 and 849,740", r16_release_1_1.rst
+   r19, 068baa0 to cb00a46, "global route, nineteen placement and routing tries, base and narrow", "-0.591 to +0.521", 0, not timed, "3,819 to 0 tracks", n/a, n/a, r19_global_route.rst
+   r20, cb00a46, "both outlines to views, release 1.2", "+0.484, +0.363 (views)", 0, "+0.096, +0.103 (views)", "0 and 6 tracks", 0, "866,240 and 864,683", r20_release_1_2.rst
+   r21, 5f1921b, "make signoff, clean checkout: base SIGNOFF PASS, narrow SIGNOFF PASS; overflow check fails (narrow)", "+0.527, +0.400 ns", 0, "+0.105, +0.112 ns", "0 and 6 tracks", 0, "866,801 and 865,287", r20_release_1_2.rst
+   r22, 5f1921b, "signoff --release, both outlines: SIGNOFF PASS", "+0.527, +0.400 ns", 0, "+0.105, +0.112 ns", "0 and 6 tracks", 0, "866,801 and 865,287", r20_release_1_2.rst
