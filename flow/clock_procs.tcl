@@ -188,3 +188,30 @@ proc clock_nets {net} {
     }
     return $found
 }
+
+# Cells of a clock tree below a net, each with its depth from that net, through buffers, inverters,
+# delay cells and clock gates.
+proc tree_depths {net {depth 0}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {![is_tree_cell $inst] && ![is_clock_gate $inst]} continue
+        set output [tree_output $inst]
+        if {$output eq "NULL"} continue
+        lappend found [list $inst $depth]
+        lappend found {*}[tree_depths $output [expr {$depth + 1}]]
+    }
+    return $found
+}
+
+# Slowest transition at the input pins on a net, in ns, at the current scene.
+proc worst_load_slew {net} {
+    set worst 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set slew [get_property [get_pins [string map {[ \\[ ] \\]} [pin_name $iterm]]] slew_max]
+        if {$slew > $worst} { set worst $slew }
+    }
+    return $worst
+}

@@ -216,6 +216,40 @@ detailed_placement
 lassign [register_latencies core_clk func_slow] count mean low high
 puts [format "core_clk with the SRAM taps: %d flip-flops from %.3f to %.3f ns, mean %.3f ns" $count $low $high $mean]
 
+# TREE SIZING
+# The tree builder gives half of the leaves and most upper levels a buffer of size 8 or 16, whose
+# nets then switch in about 45 ps at the slow corner. Kept at the builder's sizes from release 1.2
+# on, the tree drew 2.1 mW more than release 1.1's, whose buffers the later repairs had made
+# smaller, unevenly (sign-off, runs r16 and r21).
+# Each buffer of the tree, from the leaves up so that a parent sees its children's new input
+# pins, takes the smallest size that keeps every pin on its net within 0.12 ns at the slow
+# corner, and no smaller than the length of the net asks for. The SRAM leaves keep the size that
+# their tap chose, and the balance below evens out the later arrivals.
+set tree_slew 0.12
+set clock_root [[$block findBTerm core_clk] getNet]
+set made_smaller 0
+estimate_parasitics -placement
+foreach item [lsort -integer -decreasing -index 1 [tree_depths $clock_root]] {
+    lassign $item inst depth
+    if {![string match clkbuf_* [$inst getName]] || [$inst isDoNotTouch]} continue
+    set master [[$inst getMaster] getName]
+    set size [lsearch $buffer_sizes $master]
+    if {$size <= 0} continue
+    set net [tree_output $inst]
+    for {set smaller [needed_size $net]} {$smaller < $size} {incr smaller} {
+        $inst swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes $smaller]]
+        if {[worst_load_slew $net] <= $tree_slew} break
+    }
+    if {$smaller == $size} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+    } else {
+        incr made_smaller
+    }
+}
+lassign [register_latencies core_clk func_slow] count mean low high
+puts [format "core_clk tree: %d buffers made smaller, %d flip-flops from %.3f to %.3f ns, mean %.3f ns" \
+    $made_smaller $count $low $high $mean]
+
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets now count from the mean arrival of the tree.
 read_constraints
@@ -236,8 +270,10 @@ repair_design
 # front of its highest tree pin, the gate's clock pin where the whole gated branch is early, so
 # the delay goes to the early branches and not to the rest. A buffer whose branch is early by less
 # than the shortest delay cell is made smaller if its net is short. A delay cell or a buffer made
-# smaller whose branch then ends after the window is made faster.
-set window 0.13
+# smaller whose branch then ends after the window is made faster. With a window of 0.13 ns the
+# routed skew at sign-off was 0.193 ns (r21) against 0.260 allowed; the window is 0.16 ns, since
+# every delay cell draws power.
+set window 0.16
 set delay_cells {sg13g2_buf_1 0.127 sg13g2_dlygate4sd1_1 0.233 sg13g2_dlygate4sd2_1 0.311 sg13g2_dlygate4sd3_1 0.598}
 set choices {}
 foreach {first first_delay} $delay_cells {
@@ -250,7 +286,6 @@ foreach {first first_delay} $delay_cells {
 set choices [lsort -real -index 0 $choices]
 set faster {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
             sg13g2_buf_8 sg13g2_buf_16}
-set clock_root [[$block findBTerm core_clk] getNet]
 set delays_added 0
 set buffers_sized 0
 set inserted {}

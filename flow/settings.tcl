@@ -67,9 +67,11 @@ set keepout_margin 2.0
 # Behind the clock tree hold is repaired with a margin, and on the routed database setup too.
 # The routed database is timed for setup with the capacitance that sign-off's slow corner and the
 # chip's fill may reach (flow/eco.tcl), and repaired to a margin on that. Hold is repaired on the
-# nominal extraction, which sign-off's fast corner reads 12% lower.
+# nominal extraction, which sign-off's fast corner reads 12% lower. With a routed setup margin of
+# 0.1 ns the narrow outline's sign-off slack was 0.400 ns (r21), 0.121 ns below release 1.1's,
+# on an SRAM read path whose mux drives a long wire; the margin is 0.25 ns.
 set hold_margin 0.05
-set setup_margin 0.1
+set setup_margin 0.25
 
 # SCAN
 # Chains 0 to 10 take the core_clk flops and chain 11 the apb_clk ones. The first stage of a
