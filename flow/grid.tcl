@@ -59,6 +59,102 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# VIA STACKS BESIDE THE SRAM COLUMNS
+# The words of the channels' mouths run north-south along the sides of the two SRAM columns and
+# on south to the accumulators and the readout. Each rail's via stack under a TopMetal1 strap
+# closes about 8 Metal4 and 4 Metal2 tracks of the gcell column that the strap crosses, and the
+# last global routes of this release overflowed by 2 to 6 tracks in the gcell columns beside
+# the east column's east edge, the strap's among them (x = 2,109.6 to 2,145.6 um). A strap
+# whose centre lies within stack_free_width of a column's side, and not over an SRAM, loses its
+# via stacks to the rails along its whole length. The rails are fed by the other straps of
+# their net that they cross, which adds well under 1 mV of drop; every rail keeps at least one
+# stack, which is checked here.
+set dbu_per_um [[ord::get_db_tech] getDbUnitsPerMicron]
+set stack_free_width [expr {round(40.0 * $dbu_per_um)}]
+set column_edges {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend column_edges [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+}
+set column_edges [lsort -integer -unique $column_edges]
+set removed 0
+set freed_straps {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    set straps {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} continue
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+            foreach edge $column_edges {
+                # Straps over an SRAM feed it through the SRAM grid and are left alone.
+                set inside 0
+                foreach inst [$block getInsts] {
+                    if {[[$inst getMaster] isBlock] && $centre > [[$inst getBBox] xMin] && $centre < [[$inst getBBox] xMax]} {
+                        set inside 1
+                        break
+                    }
+                }
+                if {!$inside && abs($centre - $edge) <= $stack_free_width} {
+                    lappend straps [list [$box xMin] [$box xMax]]
+                    break
+                }
+            }
+        }
+    }
+    foreach strap [lsort -unique $straps] {
+        lassign $strap x1 x2
+        lappend freed_straps [format "%s at %.2f um" [$net getName] [expr {($x1 + $x2) / 2.0 / $dbu_per_um}]]
+        set doomed {}
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                if {$x < $x1 || $x > $x2} continue
+                # Only the rails' stacks go: vias that pdngen names by the strap's and the rail's
+                # widths (4 and 0.44 um), and the Metal5 pads that it adds to them for the
+                # minimum area. The vias from Metal5 straps to TopMetal1 stay.
+                if {[$box isVia]} {
+                    if {![string match via*_4000_440_* [[$box getBlockVia] getName]]} continue
+                } elseif {[$box getWireShapeType] ne "DRCFILL"} {
+                    continue
+                }
+                lappend doomed $box
+            }
+        }
+        foreach box $doomed {
+            odb::dbSBox_destroy $box
+            incr removed
+        }
+    }
+}
+puts "grid: $removed shapes of rail stacks removed under [llength $freed_straps] straps beside the SRAM columns: [join $freed_straps {, }]"
+
+# Every rail segment must still reach TopMetal1 through a stack of its own net.
+set orphans {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    set stacks {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] && [[[$box getBlockVia] getBottomLayer] getName] eq "Metal1"} {
+                lappend stacks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal1"} continue
+            set fed 0
+            foreach stack $stacks {
+                lassign $stack x y
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set fed 1; break }
+            }
+            if {!$fed} { lappend orphans [format "%s rail (%.2f %.2f)-(%.2f %.2f)" [$net getName] \
+                [expr {[$box xMin] / double($dbu_per_um)}] [expr {[$box yMin] / double($dbu_per_um)}] \
+                [expr {[$box xMax] / double($dbu_per_um)}] [expr {[$box yMax] / double($dbu_per_um)}]] }
+        }
+    }
+}
+if {[llength $orphans]} { error "[llength $orphans] rails without a via stack, such as [lrange $orphans 0 4]" }
+
 # KEEP-OUT
 # The straps above Metal4 may cross the keep-out, but no other shape and no via may enter it.
 lassign [lmap value $keepout { expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])} }] x1 y1 x2 y2
