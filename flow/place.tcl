@@ -67,12 +67,34 @@ dict for {bank srams} $pairs {
     foreach sram $srams {
         foreach inst [joined $sram] { if {[dict exists $inside $inst]} { dict set own $inst 1 } }
     }
+    # A tie cell whose every load is a pin of the pair's SRAMs is fenced wherever it was placed:
+    # ties left below the block ran their nets up the block's sides to the channel (three of the
+    # 20 wires across the gcell edge at the south-east corner of bank 4 that still overflowed).
+    set ties 0
+    foreach sram $srams {
+        foreach inst [joined $sram] {
+            if {![string match tie_* [$inst getName]] || [dict exists $own $inst]} continue
+            set others 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                foreach load [$net getITerms] {
+                    if {[$load getInst] ne $inst && [$load getInst] ni $srams} { incr others }
+                }
+            }
+            if {!$others} {
+                dict set own $inst 1
+                incr ties
+            }
+        }
+    }
     set region [odb::dbRegion_create $block channel_$bank]
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region $x1 $y1 $x2 $y2
     set group [odb::dbGroup_create $region channel_$bank]
     foreach inst [dict keys $own] { $group addInst $inst }
-    puts [format "channel of bank %s: %d cells, %d joined to its SRAMs" $bank [dict size $inside] [dict size $own]]
+    puts [format "channel of bank %s: %d cells, %d joined to its SRAMs, %d tie cells of its SRAMs from outside" \
+        $bank [dict size $inside] [expr {[dict size $own] - $ties}] $ties]
     lappend fences $region $group
 }
 global_placement -incremental -timing_driven -routability_driven -density $density -pad_left $padding -pad_right $padding
