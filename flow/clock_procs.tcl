@@ -215,3 +215,31 @@ proc worst_load_slew {net} {
     }
     return $worst
 }
+
+# Delay cells of the balance with their delay at the slow corner on the placement's estimates,
+# in ns, and the choices of one or two of them, shortest first.
+set delay_cells {sg13g2_buf_1 0.127 sg13g2_dlygate4sd1_1 0.233 sg13g2_dlygate4sd2_1 0.311 sg13g2_dlygate4sd3_1 0.598}
+proc delay_choices {} {
+    set choices {}
+    foreach {first first_delay} $::delay_cells {
+        lappend choices [list $first_delay [list $first]]
+        foreach {second second_delay} $::delay_cells {
+            if {$second_delay < $first_delay} continue
+            lappend choices [list [expr {$first_delay + $second_delay}] [list $first $second]]
+        }
+    }
+    return [lsort -real -index 0 $choices]
+}
+
+# Puts delay cells in front of a tree pin, at its cell, and returns them.
+proc insert_delay_cells {pin cells} {
+    set location [lmap value [[$pin getInst] getLocation] { microns $value }]
+    set name [string map {[ \\[ ] \\]} [pin_name $pin]]
+    set added {}
+    foreach cell $cells {
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location $location \
+            -buffer_name clkbuf_delay -net_name clknet_delay
+        lappend added [[driver_pin [$pin getNet]] getInst]
+    }
+    return $added
+}

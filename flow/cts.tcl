@@ -270,20 +270,12 @@ repair_design
 # front of its highest tree pin, the gate's clock pin where the whole gated branch is early, so
 # the delay goes to the early branches and not to the rest. A buffer whose branch is early by less
 # than the shortest delay cell is made smaller if its net is short. A delay cell or a buffer made
-# smaller whose branch then ends after the window is made faster. With a window of 0.13 ns the
-# routed skew at sign-off was 0.193 ns (r21) against 0.260 allowed; the window is 0.16 ns, since
-# every delay cell draws power.
+# smaller whose branch then ends after the window is made faster. Every delay cell draws power,
+# so the window is 0.16 ns, and the routed database is balanced again on its extraction
+# (flow/eco.tcl): with this window alone the routed skew at sign-off came out 0.233 and
+# 0.263 ns (r23), against 0.260 allowed, and with 0.14 ns 0.186 and 0.261 ns.
 set window 0.16
-set delay_cells {sg13g2_buf_1 0.127 sg13g2_dlygate4sd1_1 0.233 sg13g2_dlygate4sd2_1 0.311 sg13g2_dlygate4sd3_1 0.598}
-set choices {}
-foreach {first first_delay} $delay_cells {
-    lappend choices [list $first_delay [list $first]]
-    foreach {second second_delay} $delay_cells {
-        if {$second_delay < $first_delay} continue
-        lappend choices [list [expr {$first_delay + $second_delay}] [list $first $second]]
-    }
-}
-set choices [lsort -real -index 0 $choices]
+set choices [delay_choices]
 set faster {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
             sg13g2_buf_8 sg13g2_buf_16}
 set delays_added 0
@@ -330,12 +322,8 @@ for {set round 0} {$round < 4} {incr round} {
             incr changes
             continue
         }
-        set location [lmap value [[$pin getInst] getLocation] { microns $value }]
-        set name [string map {[ \\[ ] \\]} [pin_name $pin]]
-        foreach cell $cells {
-            insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location $location \
-                -buffer_name clkbuf_delay -net_name clknet_delay
-            lappend delay_insts [[driver_pin [$pin getNet]] getInst]
+        foreach inst [insert_delay_cells $pin $cells] {
+            lappend delay_insts $inst
             incr delays_added
             incr changes
         }

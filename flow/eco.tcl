@@ -53,6 +53,42 @@ proc extract {} {
     read_spef -max $work/late.spef
 }
 
+# CLOCK BALANCE ON THE ROUTED DATABASE
+# The tree stage balances on the placement's estimates, and branches whose delay lies mostly in
+# their wires come out later on the routed extraction than those padded with delay cells: the
+# narrow outline's sign-off skew was 0.261 ns where the estimates spread 0.145 ns, and sign-off's
+# arrivals followed the routed extraction timed here within 0.017 ns (one standard deviation,
+# r23). Where the flip-flops spread more than 0.02 ns over routed_window, a branch that ends
+# wholly more than routed_window before the latest flip-flops gets delay cells at its highest
+# tree pin, as in the tree stage. Sign-off's skew came out 0.00 to 0.04 ns above the spread
+# timed here; a window of 0.16 ns gave 0.185 and 0.184 ns but took two rounds and 188 delay
+# cells in the narrow outline, whose power then went over its target (r23), so the window is 0.19 ns.
+set routed_window 0.19
+proc clock_spread {} {
+    set values [dict values [register_arrivals]]
+    expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
+}
+proc balance_routed {} {
+    set arrivals [register_arrivals]
+    set high [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set low [expr {$high - $::routed_window}]
+    set added 0
+    foreach item [early_branches [[[ord::get_db_block] findBTerm core_clk] getNet] $low $high $arrivals [delay_choices]] {
+        lassign $item pin cells
+        if {$cells eq ""} continue
+        set inst [$pin getInst]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        foreach cell [insert_delay_cells $pin $cells] {
+            $cell setDoNotTouch 1
+            incr added
+        }
+        $inst setDoNotTouch $kept
+    }
+    puts [format "core_clk on the routed database: flip-flops from %.3f to %.3f ns, %d delay cells added" \
+        [tcl::mathfunc::min {*}[dict values $arrivals]] $high $added]
+}
+
 # FAILURES ON THE ROUTED DATABASE
 proc failures {} {
     set setup [sta::worst_slack_cmd max]
@@ -61,10 +97,12 @@ proc failures {} {
     set limit_lines [llength [regexp -all -inline -line {VIOLATED} $limits]]
     set cap_ratio [limit_ratio max_capacitance]
     set slew_ratio [limit_ratio max_slew]
-    puts [format "setup %.3f ns, hold %.3f ns, limit violations %d, worst capacitance %.3f and slew %.3f of their limits" \
-        [expr {$setup * 1e9}] [expr {$hold * 1e9}] $limit_lines $cap_ratio $slew_ratio]
+    set spread [clock_spread]
+    puts [format "setup %.3f ns, hold %.3f ns, limit violations %d, worst capacitance %.3f and slew %.3f of their limits, core_clk spread %.3f ns" \
+        [expr {$setup * 1e9}] [expr {$hold * 1e9}] $limit_lines $cap_ratio $slew_ratio $spread]
     return [expr {$setup < $::setup_margin * 1e-9 || $hold < $::hold_margin * 1e-9 || $limit_lines > 0 ||
-                  $cap_ratio > 1.0 - $::cap_margin / 100.0 || $slew_ratio > 1.0 - $::slew_margin / 100.0}]
+                  $cap_ratio > 1.0 - $::cap_margin / 100.0 || $slew_ratio > 1.0 - $::slew_margin / 100.0 ||
+                  $spread > $::routed_window + 0.02}]
 }
 
 # The database is saved before every extraction, which drops the router's patches.
@@ -94,6 +132,7 @@ while {$failing && $round < 2} {
         $inst setPlacementStatus LOCKED
         dict set kept $inst [$inst getMaster]
     }
+    if {[clock_spread] > $routed_window + 0.02} { balance_routed }
     repair_design -cap_margin $cap_margin -slew_margin $slew_margin
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
