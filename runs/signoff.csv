@@ -2,32 +2,32 @@ name,figure,value
 akialoa_ctr,bench_conflicts,1296
 akialoa_ctr,bench_trigger_cells_per_crossing,48
 akialoa_ctr,bench_write_latency_cycles,7
-akialoa_ctr,cell_area_um2,866801
+akialoa_ctr,cell_area_um2,868281
 akialoa_ctr,core_area_um2,4.23317e+06
 akialoa_ctr,die_area_um2,4.32468e+06
 akialoa_ctr,excepted_endpoints,2638
 akialoa_ctr,exceptions,14
-akialoa_ctr,hold_slack_ns,0.105032
+akialoa_ctr,hold_slack_ns,0.100654
 akialoa_ctr,max_delays_ns,27.1286
 akialoa_ctr,period_ns,7.1286
-akialoa_ctr,power_mw,43.3025
-akialoa_ctr,setup_slack_ns,0.526586
+akialoa_ctr,power_mw,41.1883
+akialoa_ctr,setup_slack_ns,0.546882
 akialoa_ctr,synth_cells,44263
 akialoa_ctr,timed_endpoints,46927
-akialoa_ctr,wire_length_um,5.17752e+06
+akialoa_ctr,wire_length_um,5.18364e+06
 akialoa_ctr_narrow,bench_conflicts,1296
 akialoa_ctr_narrow,bench_trigger_cells_per_crossing,48
 akialoa_ctr_narrow,bench_write_latency_cycles,7
-akialoa_ctr_narrow,cell_area_um2,865287
+akialoa_ctr_narrow,cell_area_um2,875408
 akialoa_ctr_narrow,core_area_um2,3.71671e+06
 akialoa_ctr_narrow,die_area_um2,3.80808e+06
 akialoa_ctr_narrow,excepted_endpoints,2638
 akialoa_ctr_narrow,exceptions,14
-akialoa_ctr_narrow,hold_slack_ns,0.112281
+akialoa_ctr_narrow,hold_slack_ns,0.112989
 akialoa_ctr_narrow,max_delays_ns,27.1286
 akialoa_ctr_narrow,period_ns,7.1286
-akialoa_ctr_narrow,power_mw,42.1411
-akialoa_ctr_narrow,setup_slack_ns,0.400131
+akialoa_ctr_narrow,power_mw,41.395
+akialoa_ctr_narrow,setup_slack_ns,0.783886
 akialoa_ctr_narrow,synth_cells,44263
 akialoa_ctr_narrow,timed_endpoints,46927
-akialoa_ctr_narrow,wire_length_um,5.24753e+06
+akialoa_ctr_narrow,wire_length_um,5.16168e+06
