@@ -49,15 +49,15 @@ so each spare gate hangs one tree level higher and the balance delays it as need
 are kept from the repairs from their creation (base) or from the floorplan (narrow, whose
 placement repair had resized a spare flip-flop), except while the tree is built.
 
-=========================================  ===============  ===============
+========================================  ===============  ===============
 figure                                    base             narrow
-=========================================  ===============  ===============
+========================================  ===============  ===============
 islands, spare cells                      30, 570          30, 570
 spare clock buffers                       30               30
 share of placed cells (r21)               1.03%            1.01%
 worst row segment to an island            139.9 um         139.9 um
 spare power in the window (r21)           0.664 mW         0.667 mW
-=========================================  ===============  ===============
+========================================  ===============  ===============
 
 ``checks/spare_check`` passes on both final layouts and fails, as ``make spare-check-fault``
 shows, on copies without spares, without one diode and with a single island. The scan shift
@@ -77,9 +77,9 @@ delay cells at its highest tree pin, which is the gate's clock pin where a whole
 early. The tree's cells are then kept from later repairs, which had undone part of the balance.
 SRAM taps may lie up to 750 um from the clock pin (550 before), which gave bank 3 a tap.
 
-=========================================  ===============  ===============  ===============  ===============
+========================================  ===============  ===============  ===============  ===============
 figure                                    base 1.1 (r16)   base 1.2 (r21)   narrow 1.1       narrow 1.2
-=========================================  ===============  ===============  ===============  ===============
+========================================  ===============  ===============  ===============  ===============
 tree cells, leaves / upper levels         1,303 / 422      1,417 / 597      1,269 / 520      1,307 / 692
 of them delay cells of the balance        none             273              none             393
 tree power in the window                  9.123 mW         11.258 mW        8.572 mW         9.594 mW
@@ -87,7 +87,7 @@ clock latency (sign-off)                  1.794 ns         2.079 ns         1.87
 clock skew (sign-off)                     0.385 ns         0.193 ns         0.296 ns         0.193 ns
 clock slew at the pins (sign-off)         66 ps            72 ps            70 ps            95 ps
 SRAM clocks ahead, slow, views            0.307-0.666 ns   0.556-0.638 ns   0.553-0.766 ns   0.548-0.639 ns
-=========================================  ===============  ===============  ===============  ===============
+========================================  ===============  ===============  ===============  ===============
 
 The tree power counts the leaves, the upper levels and the delay cells, from sign-off's power
 per instance grouped by ``flow/power_groups.py``. The tree levels were not counted for 1.2.
@@ -102,13 +102,13 @@ Global route
 The cause and the attempts are in r19. The last global route of each outline, as
 ``checks/overflow_check`` reads it:
 
-=========================================  ===============  ===============
+========================================  ===============  ===============
 figure                                    base             narrow
-=========================================  ===============  ===============
+========================================  ===============  ===============
 first route, tracks over adjusted cap.    1                10
 last route (after the hold repair)        0                6
 over the full capacity                    0                0
-=========================================  ===============  ===============
+========================================  ===============  ===============
 
 The narrow outline's six tracks lie on five gcell edges beside the south corners of bank 4's lower
 SRAM (Metal2 at x = 2,110 to 2,131 um and Metal3 at x = 1,318 um, just below the block), where
@@ -140,9 +140,9 @@ Narrow::
     PASS  drc          3 of 3 items passed, 2063 s
     SIGNOFF PASS akialoa_ctr_narrow: 31 passed; not applicable: levels, faults, record
 
-=========================================  ===============  ===============  ===============  ===============
+========================================  ===============  ===============  ===============  ===============
 figure (sign-off)                         base 1.1 (r17)   base 1.2 (r21)   narrow 1.1       narrow 1.2
-=========================================  ===============  ===============  ===============  ===============
+========================================  ===============  ===============  ===============  ===============
 setup slack, func, slow                   +0.401 ns        +0.527 ns        +0.521 ns        +0.400 ns
 hold slack, worst of both modes           +0.114 ns        +0.105 ns        +0.125 ns        +0.112 ns
 power in the traffic window               40.627 mW        43.302 mW        40.293 mW        42.141 mW
@@ -150,7 +150,7 @@ clock latency, skew                       1.794, 0.385 ns  2.079, 0.193 ns  1.87
 static IR drop                            0.154%           0.182%           0.205%           0.184%
 placed cells                              55,710           55,517           55,629           56,180
 DRC markers, LVS                          0, clean         0, clean         0, clean         0, clean
-=========================================  ===============  ===============  ===============  ===============
+========================================  ===============  ===============  ===============  ===============
 
 The steps of ``make signoff``::
 

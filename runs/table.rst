@@ -37,3 +37,12 @@ and area the standard-cell area without fill.
    r20, cb00a46, "both outlines to views, release 1.2", "+0.484, +0.363 (views)", 0, "+0.096, +0.103 (views)", "0 and 6 tracks", 0, "866,240 and 864,683", r20_release_1_2.rst
    r21, 5f1921b, "make signoff, clean checkout: base SIGNOFF PASS, narrow SIGNOFF PASS; overflow check fails (narrow)", "+0.527, +0.400 ns", 0, "+0.105, +0.112 ns", "0 and 6 tracks", 0, "866,801 and 865,287", r20_release_1_2.rst
    r22, 5f1921b, "signoff --release, both outlines: SIGNOFF PASS", "+0.527, +0.400 ns", 0, "+0.105, +0.112 ns", "0 and 6 tracks", 0, "866,801 and 865,287", r20_release_1_2.rst
+   r23a, a20163f, "tree sized to its loads, routed setup margin 0.25 ns; sign-off slack, clocks, power", "+0.600, +0.552", 0, "+0.102, +0.114", "2 and 5 tracks", not run, n/a, r23_release_1_2_closing.rst
+   r23b, a20163f with stacks off from 60 um below the block, "global route, both outlines", not timed, n/a, not timed, "0 and 3 tracks", not run, n/a, r23_release_1_2_closing.rst
+   r23c, 2179053, "global route, both outlines, stacks off over the straps' length", not timed, n/a, not timed, "0 and 1 tracks", not run, n/a, r23_release_1_2_closing.rst
+   r23d, 4636988, "tie cells fenced; sign-off slack, clocks, power, grid, drop, routing", "+0.546, +0.785", 0, "+0.101, +0.113", "0 and 0 tracks", not run, n/a, r23_release_1_2_closing.rst
+   r23e, 4636988 with tree window 0.14 ns, "sign-off slack, clocks, power; skew 0.186 and 0.261 ns", "+0.573, +0.711", 0, "+0.099, +0.112", "0 and 0 tracks", not run, n/a, r23_release_1_2_closing.rst
+   r23f, r23e with routed balance at 0.16 ns, "sign-off slack, clocks, power, drop, routing; skew 0.174 and 0.216 ns", "+0.573, +0.673", 0, "+0.100, +0.105", "0 and 0 tracks", not run, n/a, r23_release_1_2_closing.rst
+   r23g, r23f with tree window 0.16 ns, "sign-off slack, clocks, power; narrow power over its target", "+0.733, +0.653", 0, "+0.101, +0.113", "0 and 0 tracks", not run, n/a, r23_release_1_2_closing.rst
+   r23h, 5743a22, "committed flow, routed window 0.19 ns; sign-off slack, clocks, power", "+0.547, +0.784", 0, "+0.101, +0.113", "0 and 0 tracks", not run, n/a, r23_release_1_2_closing.rst
+   r24, c950569, "make signoff, clean checkout: base SIGNOFF PASS, narrow SIGNOFF FAIL (DRC, 2 M2.b markers); every project step passed", "+0.547, +0.784 ns", 0, "+0.101, +0.113 ns", "0 and 0 tracks", "0 and 2", "868,281 and 875,408", r24_release_1_2_signoff.rst
