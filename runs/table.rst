@@ -46,3 +46,4 @@ and area the standard-cell area without fill.
    r23g, r23f with tree window 0.16 ns, "sign-off slack, clocks, power; narrow power over its target", "+0.733, +0.653", 0, "+0.101, +0.113", "0 and 0 tracks", not run, n/a, r23_release_1_2_closing.rst
    r23h, 5743a22, "committed flow, routed window 0.19 ns; sign-off slack, clocks, power", "+0.547, +0.784", 0, "+0.101, +0.113", "0 and 0 tracks", not run, n/a, r23_release_1_2_closing.rst
    r24, c950569, "make signoff, clean checkout: base SIGNOFF PASS, narrow SIGNOFF FAIL (DRC, 2 M2.b markers); every project step passed", "+0.547, +0.784 ns", 0, "+0.101, +0.113 ns", "0 and 0 tracks", "0 and 2", "868,281 and 875,408", r24_release_1_2_signoff.rst
+   r25, 7e4862f, "signoff --release, base: SIGNOFF PASS; narrow not run (its DRC fails)", "+0.547 ns", 0, "+0.101 ns", "0 tracks", 0, "868,281", r24_release_1_2_signoff.rst
