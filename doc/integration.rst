@@ -8,9 +8,9 @@ the ``narrow`` outline for production. The function, clocking and floorplan are
 in the specification and the ports and registers in the interface document.
 These notes give what the chip needs to place, supply, time and fill the block.
 
-Figures name the run that made them. Run r20 built both outlines of release
-1.2 and their views (commit 5f1921b), and the figures of these notes come from
-it. The release 1.1 figures (run r16, commit 6703805) and the release 1.0 figures
+Figures name the run that made them. Run r24 built both outlines of release
+1.2 and their views from commit c950569, and the figures of these notes come
+from it. The release 1.1 figures (run r16, commit 6703805) and the release 1.0 figures
 (run r08, commit 673ff91) are kept only where a table compares them.
 An earlier layout (run r04), before the SRAM channels were widened from 50 to
 60 um and the gap between the SRAM columns from 150 to 210 um, is not the one
@@ -67,7 +67,7 @@ clock arrival lies nearest the mean at every corner (``-reference_pin``). The
 views name the port driver by its cell alone and refer to no file. The make rule
 fails if a view sources a file or names the installation.
 
-.. list-table:: Reference registers of the SDC views (r20)
+.. list-table:: Reference registers of the SDC views (r24)
    :header-rows: 1
 
    * - outline
@@ -75,16 +75,16 @@ fails if a view sources a file or names the installation.
      - reference register clock pin
    * - base
      - ``core_clk``
-     - ``split.contribution_banks[55]$_DFF_PP0_/CLK``
+     - ``registers.drop_counters[5].count[11]$_DFF_PP0_/CLK``
    * - base
      - ``apb_clk``
-     - ``registers.apb_prdata[1]$_DFF_PP0_/CLK``
+     - ``registers.apb_prdata[15]$_DFF_PP0_/CLK``
    * - narrow
      - ``core_clk``
-     - ``lanes[5].lane_out.buffer[235]$_DFF_PP0_/CLK``
+     - ``banks[0].accum.towers[0].sum[13]$_DFF_PP0_/CLK``
    * - narrow
      - ``apb_clk``
-     - ``registers.apb_prdata[7]$_DFF_PP0_/CLK``
+     - ``registers.state[1]$_DFFE_PP0P_/CLK``
 
 Each Liberty view comes from a session that holds only its own corner's
 libraries and parasitics, and is written from the ``func`` view without the port
@@ -92,11 +92,11 @@ drivers. The timing models carry no path exception at the ports. These are
 listed, each with its reason, in ``akialoa_ctr_boundary.sdc`` and under Boundary
 exceptions below.
 
-Read back on the views alone, the functional timing of the base is +0.484 ns of
-setup slack at the slow corner and +0.096 ns of hold slack at the fast corner.
-The narrow outline gives +0.363 ns and +0.103 ns (both r20). Sign-off's own
-extraction gives +0.527 ns and +0.105 ns in the base outline and +0.400 ns and
-+0.112 ns in the narrow one (run r21).
+Read back on the views alone, the functional timing of the base is +0.505 ns of
+setup slack at the slow corner and +0.110 ns of hold slack at the fast corner.
+The narrow outline gives +0.695 ns and +0.107 ns (both r24). Sign-off's own
+extraction gives +0.547 ns and +0.101 ns in the base outline and +0.784 ns and
++0.113 ns in the narrow one (run r24).
 
 The LEF and the three Liberty views of each outline are also kept in the
 repository, in ``views/base`` and ``views/narrow``. ``make OUTLINE=<outline>
@@ -123,19 +123,19 @@ Outline
      - 540 x 385 at the south-west corner
      - the same
    * - standard cells without fill and decap (um2)
-     - 866,801
-     - 865,287
+     - 868,281
+     - 875,408
    * - SRAMs (um2)
      - 807,826
      - 807,826
    * - utilization, keep-out excluded
-     - 41.49%
-     - 47.53%
+     - 41.52%
+     - 47.82%
    * - utilization over the whole core
-     - 39.55%
-     - 45.00%
+     - 39.58%
+     - 45.27%
 
-Cell areas are sign-off's (run r21), and utilization the flow's (run r20). Utilization is the area of the standard cells
+Cell areas are sign-off's and utilization the flow's (both run r24). Utilization is the area of the standard cells
 (without fill and decap) and the SRAMs over the core area less the keep-out,
 which takes 198,010 um2 of the core. The narrow outline gives the DAQ readout
 buffer to the north a full-width strip of 210 um from our north edge. It is laid
@@ -211,7 +211,11 @@ The supply pins are north-south TopMetal1 straps, 4 um wide, every 150 um for
 each net (tables under Generated tables). The block does not use TopMetal2,
 which belongs to the chip, and the chip joins the straps from its own TopMetal2
 grid. Below the straps the block has Metal5 west-east straps, denser over the
-SRAM rows, and Metal1 followpins with via stacks to TopMetal1.
+SRAM rows, and Metal1 followpins with via stacks to TopMetal1. The two straps
+within 40 um of an SRAM column's side (VDD at x = 1,315.08 um and VSS at
+x = 2,140.08 um) have no stacks to the rails, which keeps their tracks for the
+channels' words; every rail reaches TopMetal1 through the other straps of its
+net.
 
 The static drop limit is 3% per rail, 36 mV at 1.2 V, from the chip's supply to
 the cells. The drops of the chip and the block add, so the limit is shared. The
@@ -228,14 +232,14 @@ chip's grid down to the straps.
      - run
    * - base
      - 1.5% (18 mV)
-     - 0.182% (2.19 mV)
-     - 43.30 mW, workload traffic
-     - r21
+     - 0.130% (1.56 mV)
+     - 41.19 mW, workload traffic
+     - r24
    * - narrow
      - 1.5% (18 mV)
-     - 0.184% (2.21 mV)
-     - 42.14 mW, workload traffic
-     - r21
+     - 0.188% (2.25 mV)
+     - 41.40 mW, workload traffic
+     - r24
 
 Sign-off computes the drop with ideal supplies on the TopMetal1 pins (16 shapes
 of VDD and 17 of VSS in the base outline), at the power of its simulated
@@ -243,8 +247,8 @@ workload at the signed-off period. From release 1.1 that power is taken over
 the workload's traffic, from 6,475 to 16,598 ns of the run, where every lane is
 valid. Over the whole run, map writes and register reads included, release 1.1
 drew 24.13 mW (base) and 24.02 mW (narrow) at the typical corner (run r16); this
-was not measured again for release 1.2. The spare cells draw 0.664 mW of the
-base outline's power in the traffic window, since their flip-flops and gates
+was not measured again for release 1.2. The spare cells draw 0.666 mW of each
+outline's power in the traffic window (r24), since their flip-flops and gates
 are clocked in every mode.
 
 Clocks
@@ -269,89 +273,89 @@ the latest less the earliest flip-flop.
    * - base
      - ``core_clk``
      - slow
-     - 2.004
-     - 1.938
-     - 2.114
-     - 0.176
+     - 1.924
+     - 1.845
+     - 2.040
+     - 0.195
    * - base
      - ``core_clk``
      - typical
-     - 1.255
-     - 1.212
-     - 1.331
-     - 0.118
+     - 1.210
+     - 1.150
+     - 1.290
+     - 0.140
    * - base
      - ``core_clk``
      - fast
-     - 0.835
-     - 0.800
-     - 0.885
-     - 0.085
+     - 0.804
+     - 0.754
+     - 0.863
+     - 0.109
    * - base
      - ``apb_clk``
      - slow
-     - 0.761
-     - 0.756
-     - 0.772
-     - 0.015
+     - 0.595
+     - 0.587
+     - 0.611
+     - 0.024
    * - base
      - ``apb_clk``
      - typical
-     - 0.468
-     - 0.465
-     - 0.474
-     - 0.008
+     - 0.366
+     - 0.361
+     - 0.380
+     - 0.020
    * - base
      - ``apb_clk``
      - fast
-     - 0.299
-     - 0.296
-     - 0.302
-     - 0.005
+     - 0.234
+     - 0.226
+     - 0.249
+     - 0.023
    * - narrow
      - ``core_clk``
      - slow
-     - 1.718
-     - 1.650
-     - 1.813
-     - 0.163
+     - 2.137
+     - 2.061
+     - 2.252
+     - 0.191
    * - narrow
      - ``core_clk``
      - typical
-     - 1.086
-     - 1.033
-     - 1.152
-     - 0.119
+     - 1.329
+     - 1.278
+     - 1.413
+     - 0.135
    * - narrow
      - ``core_clk``
      - fast
-     - 0.728
-     - 0.684
-     - 0.772
-     - 0.088
+     - 0.872
+     - 0.836
+     - 0.934
+     - 0.098
    * - narrow
      - ``apb_clk``
      - slow
-     - 0.612
-     - 0.604
-     - 0.622
-     - 0.019
+     - 0.851
+     - 0.847
+     - 0.854
+     - 0.007
    * - narrow
      - ``apb_clk``
      - typical
-     - 0.378
-     - 0.373
-     - 0.383
-     - 0.010
+     - 0.525
+     - 0.522
+     - 0.526
+     - 0.004
    * - narrow
      - ``apb_clk``
      - fast
-     - 0.243
-     - 0.240
-     - 0.248
-     - 0.008
+     - 0.343
+     - 0.342
+     - 0.345
+     - 0.003
 
-Figures of run r20. Both outlines have 6,232 flip-flops on ``core_clk``, 60 of
+Figures of run r24. Both outlines have 6,232 flip-flops on ``core_clk``, 60 of
 them spare, and 73 on ``apb_clk``.
 
 The sixteen SRAM clock pins are clocked ahead of the flip-flops, as planned, so
@@ -367,36 +371,36 @@ that the read path gains time and the hold at the SRAM inputs is eased.
      - ahead of the flip-flops' mean (ns)
    * - base
      - slow
-     - 1.366 to 1.448
-     - 0.082
-     - 0.556 to 0.638
+     - 1.207 to 1.339
+     - 0.131
+     - 0.586 to 0.717
    * - base
      - typical
-     - 0.848 to 0.904
-     - 0.056
-     - 0.351 to 0.407
+     - 0.771 to 0.851
+     - 0.079
+     - 0.359 to 0.439
    * - base
      - fast
-     - 0.560 to 0.603
-     - 0.043
-     - 0.232 to 0.275
+     - 0.523 to 0.574
+     - 0.052
+     - 0.229 to 0.281
    * - narrow
      - slow
-     - 1.079 to 1.170
-     - 0.091
-     - 0.548 to 0.639
+     - 1.346 to 1.505
+     - 0.159
+     - 0.632 to 0.791
    * - narrow
      - typical
-     - 0.687 to 0.747
-     - 0.059
-     - 0.340 to 0.399
+     - 0.843 to 0.944
+     - 0.101
+     - 0.384 to 0.486
    * - narrow
      - fast
-     - 0.469 to 0.510
-     - 0.040
-     - 0.218 to 0.259
+     - 0.555 to 0.627
+     - 0.072
+     - 0.245 to 0.317
 
-Figures of run r20.
+Figures of run r24.
 
 Port timing
 ===========
@@ -426,23 +430,23 @@ earliest time.
    * - base
      - ``in_*``
      - 2.85 ns, ``core_clk``
-     - 7.369 / 7.247 / 7.176
-     - 1.345 / 0.858 / 0.584
+     - 7.451 / 7.320 / 7.230
+     - 1.301 / 0.855 / 0.594
    * - base
      - APB inputs
      - 10 ns, ``apb_clk``
-     - 17.708 / 18.524 / 18.966
-     - 0.389 / 0.263 / 0.176
+     - 17.691 / 18.499 / 18.954
+     - 0.214 / 0.148 / 0.098
    * - narrow
      - ``in_*``
      - 2.85 ns, ``core_clk``
-     - 7.007 / 7.048 / 7.075
-     - 1.018 / 0.680 / 0.487
+     - 6.930 / 6.953 / 6.946
+     - 0.991 / 0.642 / 0.440
    * - narrow
      - APB inputs
      - 10 ns, ``apb_clk``
-     - 17.072 / 18.159 / 18.764
-     - 0.095 / 0.083 / 0.077
+     - 16.056 / 17.627 / 18.473
+     - 0.223 / 0.170 / 0.143
 
 .. list-table:: Outputs, ns after the edge at the clock pin (slow / typical / fast)
    :header-rows: 1
@@ -455,27 +459,27 @@ earliest time.
    * - base
      - ``out_*``, ``status_*``
      - 3.2 ns, ``core_clk``
-     - 4.269 / 2.579 / 1.631
-     - 2.509 / 1.563 / 1.038
+     - 4.253 / 2.561 / 1.701
+     - 2.954 / 1.846 / 1.227
    * - base
      - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq_conflict``
      - 10 ns, ``apb_clk``
-     - 3.280 / 1.937 / 1.175
-     - 1.224 / 0.756 / 0.490
+     - 3.443 / 2.011 / 1.220
+     - 1.061 / 0.652 / 0.421
    * - narrow
      - ``out_*``, ``status_*``
      - 3.2 ns, ``core_clk``
-     - 3.604 / 2.195 / 1.403
-     - 2.720 / 1.690 / 1.109
+     - 4.273 / 2.593 / 1.647
+     - 2.839 / 1.752 / 1.142
    * - narrow
      - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq_conflict``
      - 10 ns, ``apb_clk``
-     - 3.901 / 2.250 / 1.353
-     - 1.305 / 0.789 / 0.505
+     - 3.634 / 2.141 / 1.298
+     - 1.727 / 1.039 / 0.665
 
-Figures of run r20. Against the budgets, the least setup slack at a port is
-1.467 ns in the base and 1.776 ns in the narrow outline, both at the lane outputs
-at the slow corner. The least hold slack is 0.102 ns in the base and 0.149 ns in
+Figures of run r24. Against the budgets, the least setup slack at a port is
+1.361 ns in the base and 1.499 ns in the narrow outline, both at the lane outputs
+at the slow corner. The least hold slack is 0.117 ns in the base and 0.179 ns in
 the narrow outline, both at the APB inputs at the fast corner.
 
 In the ``shift`` mode every port but ``scan_mode`` has a 10 ns input or output
@@ -486,7 +490,7 @@ Changes from release 1.1
 ------------------------
 
 The table compares the clock and port figures of release 1.1 (run r16) with
-those of release 1.2 (run r20), and gives release 1.0's (run r08) beside them.
+those of release 1.2 (run r24), and gives release 1.0's (run r08) beside them.
 The lane inputs are ``in_*`` and the lane outputs ``out_*`` and ``status_*``.
 
 .. list-table:: Release 1.1 -> release 1.2 (difference), and release 1.0, ns
@@ -502,75 +506,75 @@ The lane inputs are ``in_*`` and the lane outputs ``out_*`` and ``status_*``.
      - APB output held until
    * - base
      - slow
-     - 1.732 -> 2.004 (+0.272), 1.0 1.877
-     - 1.039 -> 1.345 (+0.306), 1.0 1.260
-     - 7.260 -> 7.369 (+0.109), 1.0 7.355
-     - 3.671 -> 4.269 (+0.598), 1.0 3.748
-     - 2.126 -> 2.509 (+0.383), 1.0 2.465
-     - 1.033 -> 1.224 (+0.191), 1.0 1.054
+     - 1.732 -> 1.924 (+0.192), 1.0 1.877
+     - 1.039 -> 1.301 (+0.262), 1.0 1.260
+     - 7.260 -> 7.451 (+0.191), 1.0 7.355
+     - 3.671 -> 4.253 (+0.582), 1.0 3.748
+     - 2.126 -> 2.954 (+0.828), 1.0 2.465
+     - 1.033 -> 1.061 (+0.028), 1.0 1.054
    * - base
      - typical
-     - 1.090 -> 1.255 (+0.165), 1.0 1.152
-     - 0.681 -> 0.858 (+0.177), 1.0 0.800
-     - 7.168 -> 7.247 (+0.079), 1.0 7.222
-     - 2.238 -> 2.579 (+0.341), 1.0 2.254
-     - 1.330 -> 1.563 (+0.233), 1.0 1.505
-     - 0.640 -> 0.756 (+0.116), 1.0 0.652
+     - 1.090 -> 1.210 (+0.120), 1.0 1.152
+     - 0.681 -> 0.855 (+0.174), 1.0 0.800
+     - 7.168 -> 7.320 (+0.152), 1.0 7.222
+     - 2.238 -> 2.561 (+0.323), 1.0 2.254
+     - 1.330 -> 1.846 (+0.516), 1.0 1.505
+     - 0.640 -> 0.652 (+0.012), 1.0 0.652
    * - base
      - fast
-     - 0.728 -> 0.835 (+0.107), 1.0 0.741
-     - 0.473 -> 0.584 (+0.111), 1.0 0.549
-     - 7.095 -> 7.176 (+0.081), 1.0 7.159
-     - 1.428 -> 1.631 (+0.203), 1.0 1.414
-     - 0.884 -> 1.038 (+0.154), 1.0 0.971
-     - 0.418 -> 0.490 (+0.072), 1.0 0.425
+     - 0.728 -> 0.804 (+0.076), 1.0 0.741
+     - 0.473 -> 0.594 (+0.121), 1.0 0.549
+     - 7.095 -> 7.230 (+0.135), 1.0 7.159
+     - 1.428 -> 1.701 (+0.273), 1.0 1.414
+     - 0.884 -> 1.227 (+0.343), 1.0 0.971
+     - 0.418 -> 0.421 (+0.003), 1.0 0.425
    * - narrow
      - slow
-     - 1.810 -> 1.718 (-0.092), 1.0 1.893
-     - 0.987 -> 1.018 (+0.031), 1.0 1.385
-     - 7.247 -> 7.007 (-0.240), 1.0 7.242
-     - 3.710 -> 3.604 (-0.106), 1.0 3.798
-     - 2.216 -> 2.720 (+0.504), 1.0 2.385
-     - 1.338 -> 1.305 (-0.033), 1.0 1.230
+     - 1.810 -> 2.137 (+0.327), 1.0 1.893
+     - 0.987 -> 0.991 (+0.004), 1.0 1.385
+     - 7.247 -> 6.930 (-0.317), 1.0 7.242
+     - 3.710 -> 4.273 (+0.563), 1.0 3.798
+     - 2.216 -> 2.839 (+0.623), 1.0 2.385
+     - 1.338 -> 1.727 (+0.389), 1.0 1.230
    * - narrow
      - typical
-     - 1.122 -> 1.086 (-0.036), 1.0 1.178
-     - 0.642 -> 0.680 (+0.038), 1.0 0.876
-     - 7.127 -> 7.048 (-0.079), 1.0 7.175
-     - 2.241 -> 2.195 (-0.046), 1.0 2.313
-     - 1.364 -> 1.690 (+0.326), 1.0 1.491
-     - 0.823 -> 0.789 (-0.034), 1.0 0.756
+     - 1.122 -> 1.329 (+0.207), 1.0 1.178
+     - 0.642 -> 0.642 (+0.000), 1.0 0.876
+     - 7.127 -> 6.953 (-0.174), 1.0 7.175
+     - 2.241 -> 2.593 (+0.352), 1.0 2.313
+     - 1.364 -> 1.752 (+0.388), 1.0 1.491
+     - 0.823 -> 1.039 (+0.216), 1.0 0.756
    * - narrow
      - fast
-     - 0.730 -> 0.728 (-0.002), 1.0 0.769
-     - 0.439 -> 0.487 (+0.048), 1.0 0.602
-     - 7.057 -> 7.075 (+0.018), 1.0 7.143
-     - 1.410 -> 1.403 (-0.007), 1.0 1.465
-     - 0.899 -> 1.109 (+0.210), 1.0 0.969
-     - 0.537 -> 0.505 (-0.032), 1.0 0.485
+     - 0.730 -> 0.872 (+0.142), 1.0 0.769
+     - 0.439 -> 0.440 (+0.001), 1.0 0.602
+     - 7.057 -> 6.946 (-0.111), 1.0 7.143
+     - 1.410 -> 1.647 (+0.237), 1.0 1.465
+     - 0.899 -> 1.142 (+0.243), 1.0 0.969
+     - 0.537 -> 0.665 (+0.128), 1.0 0.485
 
 The chip must re-time every move over 0.1 ns with the release 1.2 views. These
 moves are:
 
-- The mean insertion delay of ``core_clk`` in the base rose by 0.272, 0.165 and
-  0.107 ns at the slow, typical and fast corners, since the balanced tree
-  delays its early branches to its latest ones. In the narrow outline it moved
-  by less than 0.1 ns.
-- In the base, the lane inputs' earliest arrival is 0.306, 0.177 and 0.111 ns
+- The mean insertion delay of ``core_clk`` rose in the base by 0.192 and
+  0.120 ns at the slow and typical corners, and in the narrow outline by 0.327,
+  0.207 and 0.142 ns at the slow, typical and fast corners: the balanced tree
+  delays its early branches to its latest ones.
+- In the base, the lane inputs' earliest arrival is 0.262, 0.174 and 0.121 ns
   later at the slow, typical and fast corners, which tightens the chip's hold
-  at those inputs by as much, and their latest arrival 0.109 ns later at the
-  slow corner. In the narrow outline the latest arrival is 0.240 ns earlier at
-  the slow corner.
-- The lane outputs are valid later in the base: 0.598, 0.341 and 0.203 ns at
-  the slow, typical and fast corners. In the narrow outline they are valid
-  0.106 ns earlier at the slow corner.
-- The lane outputs hold their value longer: 0.383, 0.233 and 0.154 ns at the
-  slow, typical and fast corners in the base and 0.504, 0.326 and 0.210 ns in
-  the narrow outline. Their held-until time is now above release 1.0's at
-  every corner of both outlines, so the hold margin that release 1.1 took from
-  the chip is back.
-- The base outline's APB outputs hold 0.191 and 0.116 ns longer at the slow and
-  typical corners.
+  at those inputs by as much, and their latest arrival is 0.191, 0.152 and
+  0.135 ns later. In the narrow outline the lane inputs' latest arrival is
+  0.317, 0.174 and 0.111 ns earlier, which tightens the chip's setup at those
+  inputs by as much.
+- The lane outputs are valid later: 0.582, 0.323 and 0.273 ns at the slow,
+  typical and fast corners in the base, and 0.563, 0.352 and 0.237 ns in the
+  narrow outline.
+- The lane outputs hold their value longer: 0.828, 0.516 and 0.343 ns in the
+  base and 0.623, 0.388 and 0.243 ns in the narrow outline. Their held-until
+  time is above release 1.0's at every corner of both outlines, so the hold
+  margin that release 1.1 took from the chip is back, with 0.17 to 0.49 ns more.
+- The narrow outline's APB outputs hold 0.389, 0.216 and 0.128 ns longer at
+  the slow, typical and fast corners.
 
 Boundary exceptions
 ===================
@@ -612,8 +616,8 @@ the block instance's pins, in the ``func`` mode unless stated.
        straight from their pins
 
 Inside the block the reset pins reach their clears within 1.020 ns at the slow
-corner in the base and 1.017 ns in the narrow outline, against the bound of one
-``core_clk`` period (r20). The clock crossings inside the block carry their own
+corner in the base and 0.797 ns in the narrow outline, against the bound of one
+``core_clk`` period (r24). The clock crossings inside the block carry their own
 bounds and need nothing at the chip.
 
 Resets
@@ -636,7 +640,7 @@ clocks run at 50 MHz with ``scan_mode`` held at 1. ``scan_en`` also drives the
 test enable of every clock gate. In ``scan_mode`` the resets come straight from
 their pins. The chain lengths of each outline are listed under Generated
 tables. Both outlines have 566 flip-flops in each of chains 0, 2, 4, 6 and 8,
-567 in each of chains 1, 3, 5, 7, 9 and 10, and 73 in chain 11 (r20). The 60
+567 in each of chains 1, 3, 5, 7, 9 and 10, and 73 in chain 11 (r24). The 60
 spare flip-flops are on the ``core_clk`` chains.
 
 Spare cells
@@ -700,9 +704,9 @@ chip-level fill, on every layer, and we reserve no fill blockage in the block.
 
 Fill adds capacitance to the block's signal wires, which neither sign-off nor
 the views see. The slow-corner views already carry 1.12 times the nominal
-capacitance, and keep +0.484 ns of setup slack in the base and +0.363 ns in the
+capacitance, and keep +0.505 ns of setup slack in the base and +0.695 ns in the
 narrow outline. We read the views again with 5, 10 and 20% more capacitance on
-every net at the slow and fast corners (r20).
+every net at the slow and fast corners (r24).
 
 .. list-table:: Setup slack at the slow corner and hold slack at the fast corner, views of each outline
    :header-rows: 1
@@ -713,39 +717,39 @@ every net at the slow and fast corners (r20).
      - narrow setup (ns)
      - narrow hold (ns)
    * - none
-     - +0.484
-     - +0.096
-     - +0.363
-     - +0.103
+     - +0.505
+     - +0.110
+     - +0.695
+     - +0.107
    * - 5%
-     - +0.379
-     - +0.098
-     - +0.311
-     - +0.104
+     - +0.470
+     - +0.112
+     - +0.662
+     - +0.107
    * - 10%
-     - +0.160
-     - +0.100
-     - +0.260
-     - +0.105
-   * - 20%
-     - -0.272
-     - +0.101
-     - -0.055
+     - +0.436
+     - +0.115
+     - +0.622
      - +0.106
+   * - 20%
+     - +0.111
+     - +0.117
+     - +0.335
+     - +0.105
 
-Hold hardly moves. Setup falls faster with each step, and at 20% both outlines
-fail setup, the base by 0.272 ns and the narrow outline by 0.055 ns. In run r20
-setup was repaired on the routed database against 1.232 times the nominal
-capacitance, which is the 10% line. We therefore allow fill to add at most 10% to
-the capacitance of any of the block's signal nets, which leaves +0.160 ns in the
-base and +0.260 ns in the narrow outline. The chip must show this bound for its
+Hold hardly moves. Setup falls faster with each step: at 20% the base keeps
++0.111 ns and the narrow outline +0.335 ns. In run r24 setup was repaired on the
+routed database to a margin of 0.25 ns against 1.232 times the nominal
+capacitance, which is the 10% line. We allow fill to add at most 10% to the
+capacitance of any of the block's signal nets, which leaves +0.436 ns in the
+base and +0.622 ns in the narrow outline. The chip must show this bound for its
 fill, for example by keeping fill apart from signal wires as its fill rules
 allow.
 
 Not checked
 ===========
 
-The sign-off runs of release 1.2 are in the record of runs r20 to r22. Sign-off
+The sign-off runs of release 1.2 are in the records of runs r20 to r25. Sign-off
 does not check:
 
 - the density rules, since no metal or Activ fill is drawn,
@@ -757,7 +761,7 @@ does not check:
   build by the rebuilt check, and the LEF's keep-out by ``checks/lef_keepout``.
 
 The figures of the clock, port and fill sections come from the views and the
-flow's extraction (run r20), not from sign-off's.
+flow's extraction (run r24), not from sign-off's.
 
 Generated tables
 ================

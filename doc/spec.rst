@@ -454,12 +454,14 @@ most one 2:1 pair select) and the DIN and BM hold of up to 1.05 ns. The skew is
 checked at the first placement.
 
 The tree builder balances the gated branches against the free ones only
-coarsely. The clock tree stage therefore estimates wires with the extraction
-rules, gives each long tree net a driver sized for its length, and delays every
-branch that ends wholly early at its highest tree pin, which is the gate's clock
-pin where a whole gated branch is early, so that the registers arrive within
-0.13 ns of the latest at placement. The tree is then kept from the later
-repairs.
+coarsely, and its buffers are larger than their loads need. The clock tree
+stage therefore sizes each tree buffer to the smallest size that keeps its pins
+within 0.12 ns at the slow corner, estimates wires with the extraction rules,
+gives each long tree net a driver sized for its length, and delays every branch
+that ends wholly early at its highest tree pin, which is the gate's clock pin
+where a whole gated branch is early, so that the registers arrive within
+0.16 ns of the latest at placement. The routed stage balances again on its
+extraction to within 0.19 ns. The tree is kept from the later repairs.
 
 Resets
 ======
@@ -706,6 +708,9 @@ with the workload's activity, and leave the other half to the chip's grid. The
 drop below the straps is small at this power, so the strap pitch is set by the
 signal tracks that each via stack costs: 4 um TopMetal1 straps every 150 um. The
 base outline measured 0.195% (2.34 mV) at the workload's 39.97 mW (run r04).
+The straps within 40 um of an SRAM column's side, where the channels' words run
+north-south, have no stacks to the rails; each rail reaches TopMetal1 through
+the other straps of its net.
 
 Narrow outline
 ==============
