@@ -1,5 +1,6 @@
 # Run as: klayout -zz -r flow/gds.py -rd def_file=.. -rd gds_file=.. -rd tech_file=.. -rd map_file=..
 #             -rd lef_files="A.lef B.lef" -rd cell_gds="A.gds B.gds"
+import os
 import sys
 
 import pya
@@ -12,7 +13,15 @@ technology.load(tech_file)
 options = technology.load_layout_options
 lefdef = options.lefdef_config
 lefdef.map_file = map_file
-lefdef.lef_files = lef_files.split()
+# A LEF path that does not start at the root is read from the DEF's folder, and a macro that is
+# then missing is only warned about and placed as an empty dummy, whose flipped placements land
+# one macro height off. Each path is made absolute and must exist.
+lef_paths = [os.path.abspath(path) for path in lef_files.split()]
+absent = [path for path in lef_paths if not os.path.isfile(path)]
+if absent:
+    print(f"ERROR: no LEF file {', '.join(absent)}")
+    sys.exit(1)
+lefdef.lef_files = lef_paths
 lefdef.read_lef_with_def = False
 
 layout = pya.Layout()
@@ -28,6 +37,16 @@ for path in cell_gds.split():
     kit_cells.update(cell.name for cell in library.each_cell())
 
 placed = {layout.cell(instance.cell_index).name for instance in top.each_inst()}
+
+# A macro that no LEF defines is read as an empty dummy, placed without its size.
+defined = set()
+for path in lef_paths:
+    with open(path) as file:
+        defined.update(line.split()[1] for line in file if line.startswith("MACRO "))
+dummies = sorted(name for name in placed if name not in defined and not name.lower().startswith("via"))
+if dummies:
+    print(f"ERROR: no LEF view for {', '.join(dummies[:10])}")
+    sys.exit(1)
 missing = sorted(name for name in placed if name not in kit_cells and not name.lower().startswith("via"))
 if missing:
     print(f"ERROR: no GDS for {', '.join(missing[:10])}")
