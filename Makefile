@@ -75,6 +75,22 @@ $(BUILD)/floorplan/$(TOP).odb: $(BUILD)/floorplan/inputs.hash
 
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 
+# SRAM METAL OUTSIDE ITS ABSTRACT
+# The Metal2 of the SRAM's layout that its abstract leaves out, read from the kit's abstract and
+# layout by flow/sram_pins.py, which the ECO stage's pin notch patches use. Written into the build
+# folder, since it is made from the kit's files.
+SRAM_CELL := RM_IHPSG13_1P_64x64_c2_bm_bist
+SRAM_PIN_METAL := build/kit/sram_pins.txt
+KIT_SRAM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(SRAM_CELL).lef
+KIT_SRAM_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(SRAM_CELL).gds
+
+build/kit/inputs.hash: FORCE
+	$(call stamp,$(KIT_SRAM_LEF) $(KIT_SRAM_GDS) flow/sram_pins.py,)
+
+$(SRAM_PIN_METAL): build/kit/inputs.hash
+	klayout -zz -r flow/sram_pins.py -rd lef_in=$(KIT_SRAM_LEF) -rd gds_in=$(KIT_SRAM_GDS) -rd cell=$(SRAM_CELL) \
+	    -rd out=$@ > build/kit/sram_pins.log 2>&1 || { cat build/kit/sram_pins.log; exit 1; }
+
 # LAYOUT STAGES
 # Each one reads the previous stage's database. The scan flops are swapped before the grid is
 # built, since cell swaps after it have crashed OpenROAD on this kit.
@@ -99,7 +115,8 @@ TIMED_FILES := $(SDC_SHIFT) flow/clock_procs.tcl flow/reports.tcl flow/utilisati
 $(eval $(call layout_stage,cts,dplace,$(TIMED_FILES),SDC_SHIFT=$(SDC_SHIFT)))
 $(eval $(call layout_stage,groute,cts,$(TIMED_FILES) flow/congestion.tcl,SDC_SHIFT=$(SDC_SHIFT)))
 $(eval $(call layout_stage,droute,groute,$(TIMED_FILES),SDC_SHIFT=$(SDC_SHIFT)))
-$(eval $(call layout_stage,eco,droute,$(TIMED_FILES),SDC_SHIFT=$(SDC_SHIFT)))
+$(eval $(call layout_stage,eco,droute,$(TIMED_FILES) flow/sram_notches.tcl $(SRAM_PIN_METAL),SDC_SHIFT=$(SDC_SHIFT) SRAM_PIN_METAL=$(SRAM_PIN_METAL)))
+$(BUILD)/eco/inputs.hash: | $(SRAM_PIN_METAL)
 
 # The picture is drawn by the open tool from the DEF.
 $(BUILD)/dplace/layout.png: $(BUILD)/dplace/$(TOP).odb flow/picture.tcl
@@ -114,7 +131,6 @@ route: droute
 # layouts into one GDS, and drawn.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM_CELL := RM_IHPSG13_1P_64x64_c2_bm_bist
 GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PLATFORM_DIR)/lef/$(SRAM_CELL).lef
 GDS_CELLS := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_DIR)/sg13g2_sram/gds/$(SRAM_CELL).gds
 KLAYOUT := klayout -zz

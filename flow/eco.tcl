@@ -153,6 +153,13 @@ while {$failing && $round < 2} {
 if {$round == 0} { puts $file "nothing to repair: the routed database meets setup, hold and the limits" }
 close $file
 
+# SRAM PIN NOTCHES
+# After the last route, gaps under 0.21 um between a wire and the SRAM's Metal2 that the abstract
+# leaves out are filled with patches of the wire's net (flow/sram_notches.tcl), and the database
+# is saved again.
+source flow/sram_notches.tcl
+if {[sram_pin_notches $::env(SRAM_PIN_METAL) $reports/sram_notches.rpt] > 0} { save }
+
 # REPORTS
 source flow/reports.tcl
 
