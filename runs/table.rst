@@ -47,3 +47,6 @@ and area the standard-cell area without fill.
    r23h, 5743a22, "committed flow, routed window 0.19 ns; sign-off slack, clocks, power", "+0.547, +0.784", 0, "+0.101, +0.113", "0 and 0 tracks", not run, n/a, r23_release_1_2_closing.rst
    r24, c950569, "make signoff, clean checkout: base SIGNOFF PASS, narrow SIGNOFF FAIL (DRC, 2 M2.b markers); every project step passed", "+0.547, +0.784 ns", 0, "+0.101, +0.113 ns", "0 and 0 tracks", "0 and 2", "868,281 and 875,408", r24_release_1_2_signoff.rst
    r25, 7e4862f, "signoff --release, base: SIGNOFF PASS; narrow not run (its DRC fails)", "+0.547 ns", 0, "+0.101 ns", "0 tracks", 0, "868,281", r24_release_1_2_signoff.rst
+   r26, 9156f59 to 0e4ae21, "rebuild on a new machine (r24's two notches again); pin-drawn SRAM abstract (narrow 5 tracks over, not kept); ECO patches at SRAM pins, narrow --only drc", not timed, n/a, not timed, "0 and 0 tracks (0 and 5 with the pin-drawn abstract)", "0 (narrow, --only drc)", n/a, r26_release_1_2_notches.rst
+   r27, 7b79039, "make signoff, clean checkout: SIGNOFF PASS, both outlines; every project step passed", "+0.547, +0.784 ns", 0, "+0.101, +0.113 ns", "0 and 0 tracks", 0, "868,281 and 875,408", r27_release_1_2_signoff.rst
+   r28, 7b79039, "signoff --release, both outlines: SIGNOFF PASS", "+0.547, +0.784 ns", 0, "+0.101, +0.113 ns", "0 and 0 tracks", 0, "868,281 and 875,408", r27_release_1_2_signoff.rst
