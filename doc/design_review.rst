@@ -311,7 +311,7 @@ reviewed against it (Q1 to Q4); their results are those of runs r19 to r22.
        ``checks/overflow_check`` fails on any overflow of the last global
        route.
      - runs r19, r23, ``make signoff``
-     - no overflow in either outline (from 1,096 and 202 tracks); overflow check passes in ``make signoff`` (r24)
+     - no overflow in either outline (from 1,096 and 202 tracks); overflow check passes in ``make signoff`` (r24, r27)
    * - L2
      - The gated branches reached their registers up to 0.26 ns before the
        free registers that launch into them: skew 0.385 ns against 0.260 in
@@ -325,7 +325,7 @@ reviewed against it (Q1 to Q4); their results are those of runs r19 to r22.
        extraction. The tree's cells are kept from later repairs. SRAM taps
        may lie 750 um from the clock pin.
      - runs r20, r23, r24
-     - skew 0.212 ns (base) and 0.222 ns (narrow); SRAMs 0.586 to 0.791 ns ahead at the slow corner; lane outputs held 0.17 to 0.49 ns longer than in 1.0; tree power 8.981 and 8.912 mW against 9.123 and 8.572 in 1.1 (r24)
+     - skew 0.212 ns (base) and 0.222 ns (narrow); SRAMs 0.586 to 0.791 ns ahead at the slow corner; lane outputs held 0.17 to 0.49 ns longer than in 1.0; tree power 8.981 and 8.912 mW against 9.123 and 8.572 in 1.1 (r24, r27)
    * - L3
      - Synthesis warned that the lane buffer's read could index past its 240
        bits.
@@ -342,7 +342,7 @@ reviewed against it (Q1 to Q4); their results are those of runs r19 to r22.
        bounded in CPU seconds, which ``patience`` does not lengthen, so
        ``patience`` is not set.
      - ``make signoff``, release runs
-     - mutant 105 set aside by the RAM rule in the whole runs of both outlines; 29 of 30 and 19 of 20 (r21, r24)
+     - mutant 105 set aside by the RAM rule in the whole runs of both outlines; 29 of 30 and 19 of 20 (r21, r24, r27)
    * - Q1
      - Spare flip-flops with tied clocks would be unclocked for the flow's
        checks, off the scan chains, and a dont_touch flop stops the tree
@@ -355,7 +355,7 @@ reviewed against it (Q1 to Q4); their results are those of runs r19 to r22.
        endpoints unconstrained behind the spare flops in both modes (r23).
        They are kept from repairs except while the tree is built.
      - scan shift, floorplan check, ``checks/spare_check``, sign-off clocks and constrained
-     - 60 spare flops on the chains, scan shift and scan coverage pass, sign-off clocks and constrained pass (r24); enable tied high, listed
+     - 60 spare flops on the chains, scan shift and scan coverage pass, sign-off clocks and constrained pass (r24, r27); enable tied high, listed
    * - Q2
      - A zero-overflow check and a listed fallback contradict, and the stage
        wrote its last route's report only when it repaired.
@@ -363,14 +363,14 @@ reviewed against it (Q1 to Q4); their results are those of runs r19 to r22.
      - The stage writes the last route's report in every case and the check
        reads it. Zero overflow is an exit criterion of release 1.2.
      - ``checks/overflow_check``, ``make overflow-check-fault``
-     - the check fails on r16 (1,096 and 202 tracks) and on the damaged copy; r21: base passes, narrow fails; r24: both pass
+     - the check fails on r16 (1,096 and 202 tracks) and on the damaged copy; r21: base passes, narrow fails; r24 and r27: both pass
    * - Q3
      - A metal-only change cannot add antenna diodes.
      - medium
      - Each island holds three unconnected antenna diodes, and the integration
        notes say how a metal-only change repairs antennas.
      - ``checks/spare_check``
-     - 3 diodes in each of 30 islands, counted by the check (r21, r24)
+     - 3 diodes in each of 30 islands, counted by the check (r21, r24, r27)
    * - Q4
      - The third mutant's verdict may flip between a quiet run and the runs
        that sign the release off.
@@ -378,7 +378,7 @@ reviewed against it (Q1 to Q4); their results are those of runs r19 to r22.
      - Decided within ``make signoff`` and the release runs; the proof's CPU
        bound was measured quiet and under load.
      - ``make signoff``, release runs
-     - mutant 105 set aside in both outlines' runs of r21 and r24, in both release runs of r22 and in the base release run of r25
+     - mutant 105 set aside in both outlines' runs of r21 and r24, in both release runs of r22, in the base release run of r25, in both outlines' runs of r27 and in both release runs of r28
 
 The review also recomputed the number formats, split conservation, sum widths,
 bank skew and port count, crossbar priority, write latency, ping-pong

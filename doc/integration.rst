@@ -10,7 +10,9 @@ These notes give what the chip needs to place, supply, time and fill the block.
 
 Figures name the run that made them. Run r24 built both outlines of release
 1.2 and their views from commit c950569, and the figures of these notes come
-from it. The release 1.1 figures (run r16, commit 6703805) and the release 1.0 figures
+from it. Run r27 built the signed-off release from commit 7b79039, whose ECO
+stage adds 8 Metal2 patches at SRAM pins of the narrow outline; its views are
+the same files as r24's and its sign-off figures the same. The release 1.1 figures (run r16, commit 6703805) and the release 1.0 figures
 (run r08, commit 673ff91) are kept only where a table compares them.
 An earlier layout (run r04), before the SRAM channels were widened from 50 to
 60 um and the gap between the SRAM columns from 150 to 210 um, is not the one
@@ -694,6 +696,12 @@ its place in its scan chain. Such a change cannot add cells, so a long new
 wire that breaks the antenna rule is mended with the island's diodes or by a
 change of layer. The check ``checks/spare_check`` counts the spares of each
 kind in each island, their ties, clocks and chains, and their spread.
+
+The SRAM's abstract ends each Metal2 pin 0.26 um inside the macro, while its
+layout carries the pin's Metal2 0.26 um further in. A route that ends a wire in
+that band beside a pin of the same net leaves a Metal2 notch that the router
+does not see; the ECO stage's patch step (``flow/sram_notches.tcl``) fills such
+gaps and must run after the route of a metal-only change too.
 
 Fill
 ====

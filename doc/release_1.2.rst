@@ -6,16 +6,15 @@ Release 1.2 prepares both outlines of ``akialoa_ctr`` as production base layers,
 function, outlines, pins, keep-out, layers and locked limits of release 1.1. It reworks the
 placement of the SRAM channels and the supply stacks beside them for the global route, sizes and
 balances the gated clock tree, adds spare cells for a later metal-only change, and keeps the
-lane buffer's read within its width. The layouts and views come from commit c950569 (run r24,
-views committed in 62728c8). ``make signoff`` ran on a clean clone of commit c950569 (run r24)
-and ``signoff run --release`` on the base configuration (run r25).
+lane buffer's read within its width. The layouts and views come from commit 7b79039. Its flow is
+that of commit c950569 (run r24) with an ECO step that adds 8 Metal2 patches at SRAM pins in the
+narrow outline (run r26); its views and recorded sign-off figures equal r24's.
 
-Release 1.2 is not signed off, and release 1.1 stays the signed-off release. ``make signoff``
-from a clean clone of commit c950569 (run r24) gave SIGNOFF PASS for the base outline and passed
-every project check of both outlines, the global-route overflow and spare cell checks among them,
-but sign-off's DRC of the narrow outline found two Metal2 notches (rule M2.b) at SRAM pins, so
-that outline's sign-off failed. ``signoff run --release`` ran on the base configuration only
-(run r25). Every other target of release 1.1 is held in both outlines.
+Release 1.2 is signed off in both outlines. ``make signoff`` from a clean clone of commit
+7b79039 (run r27) gave SIGNOFF PASS for both outlines and passed every project check of both,
+the global-route overflow and spare cell checks among them, and ``signoff run --release`` gave
+SIGNOFF PASS on both configurations (run r28). Every recorded sign-off figure of r27 equals
+r24's. Every other target of release 1.1 is held in both outlines.
 
 What changed and why
 ====================
@@ -48,6 +47,16 @@ What changed and why
   cells): two scan flip-flops behind a spare clock gate, nine logic cells, three antenna diodes and
   their tie cells. The flip-flops are clocked and on the scan chains, so full scan and the clock
   checks hold with them.
+- SRAM pin notches. The SRAM's abstract ends each Metal2 pin 0.26 um inside the macro and
+  leaves the band to its Metal2 obstruction at 0.52 um open, while its layout carries the pin's
+  Metal2 on through it. In the narrow outline the router ended a tie-net wire in that band,
+  0.11 um beside the layout's metal of a pin on the same net, at two SRAMs, which sign-off's DRC
+  found as M2.b notches (run r24). The ECO stage now fills such gaps with patches of the net's
+  own routing, from a list of the SRAM's metal outside its abstract that is read from the kit's
+  abstract and layout, and stops on any other net's wire that close (8 patches in the narrow
+  outline, none in the base; run r26). An abstract with the pins drawn as in the layout removed
+  the notches too, but moved the placement, and the narrow outline's global route then ended
+  5 tracks over, so it was not kept (run r26).
 - RTL. The lane buffer's read shifts the buffer with zeros below it, within its 240 bits, which
   removes a synthesis warning. The 1.2 RTL is proved equal to 1.1's, and the bench's eleven runs
   are unchanged.
@@ -70,79 +79,79 @@ Figures
      - none
      - 202 tracks
      - none
-     - r16, r24
+     - r16, r27
    * - ``core_clk`` skew, sign-off (target 0.260 ns)
      - 0.385 ns
      - 0.212 ns
      - 0.296 ns
      - 0.222 ns
-     - r16, r17, r24
+     - r16, r17, r27
    * - ``core_clk`` latency, sign-off
      - 1.794 ns
      - 1.985 ns
      - 1.874 ns
      - 2.224 ns
-     - r16, r17, r24
+     - r16, r17, r27
    * - SRAM clocks ahead of the flip-flops, slow, views
      - 0.307 to 0.666 ns
      - 0.586 to 0.717 ns
      - 0.553 to 0.766 ns
      - 0.632 to 0.791 ns
-     - r16, r24
+     - r16, r27
    * - clock tree power in the window (target 1.1 + 0.5 mW)
      - 9.123 mW
      - 8.981 mW
      - 8.572 mW
      - 8.912 mW
-     - r16, r24
+     - r16, r27
    * - power in the traffic window (target 1.1 + 3%)
      - 40.627 mW
      - 41.188 mW (+1.4%)
      - 40.293 mW
      - 41.395 mW (+2.7%)
-     - r16, r17, r24
+     - r16, r17, r27
    * - setup slack, func, slow (target 1.1 - 0.05 ns)
      - +0.401 ns
      - +0.547 ns
      - +0.521 ns
      - +0.784 ns
-     - r16, r17, r24
+     - r16, r17, r27
    * - hold slack, worst of both modes (target 1.1 - 0.05 ns)
      - +0.114 ns
      - +0.101 ns
      - +0.125 ns
      - +0.113 ns
-     - r16, r17, r24
+     - r16, r17, r27
    * - setup slack with 10% more capacitance, views (target 0 or above)
      - +0.235 ns
      - +0.436 ns
      - +0.236 ns
      - +0.622 ns
-     - r16, r24
+     - r16, r27
    * - utilization, keep-out excluded
      - 41.32%
      - 41.52%
      - 47.04%
      - 47.82%
-     - r16, r24
+     - r16, r27
    * - static IR drop at the window's power
      - 0.1535%
      - 0.130% (1.56 mV)
      - 0.205%
      - 0.188% (2.25 mV)
-     - r16, r17, r24
+     - r16, r17, r27
    * - placed cells (spare cells)
      - 55,710
      - 56,478 (570)
      - 55,629
      - 57,312 (570)
-     - r16, r17, r24
+     - r16, r17, r27
    * - mutants caught (all, control)
      - 29 of 30, 18 of 20
      - 29 of 30, 19 of 20
      - 29 of 30, 18 of 20
      - 29 of 30, 19 of 20
-     - r16, r17, r24
+     - r16, r17, r27
 
 The tree power counts the leaves, the upper levels and the balance's delay cells, from sign-off's
 power per instance. The spare cells draw 0.666 mW of each outline's power.
@@ -176,15 +185,12 @@ Listed misses
 
 Each of these is unmet or unchecked, and stands with its reason:
 
-- Sign-off's DRC of the narrow outline found two Metal2 notches (M2.b, 0.11 um where 0.21 um is
-  the minimum) at the same place of the lower SRAMs of banks 0 and 4, beside the SRAM input
-  ``A_BIST_ADDR[4]`` (run r24). The SRAM's abstract ends each pin 0.26 um inside its edge and
-  starts its Metal2 obstruction 0.52 um inside, while its layout carries the pin's Metal2 on
-  through that band. The detailed router, which reads the abstract, ended a short stub of the
-  tie net of the SRAM's BIST inputs 0.30 um inside the edge, in the band, 0.11 um from the
-  layout's shape of the neighbouring pin on the same net, and reported no violation. The tie
-  cells of the SRAM pins were fenced into the channels in this release; the base outline has no
-  such stub and no marker. Listed in ``signoff/pending``; release 1.2 is not signed off.
+- The global route's margin in the narrow outline is thin round the south-east corner of
+  bank 4's lower SRAM, where the strip beside the east column carries about 330 wires north: a
+  layout whose placement moved ended 5 tracks over the adjusted capacity there (run r26).
+- The SRAM's abstract still leaves its pins' band open. The ECO stage's patches mend the notches
+  that the router leaves there, for nets joined to an SRAM pin; a wire of another net in the band
+  is left to sign-off's DRC. A later metal-only change must run the patch step after its route.
 - The ``core_clk`` insertion delay and the lane ports' timing moved by more than 0.1 ns from
   release 1.1 (above), which the chip must re-time.
 - The spare clock gates' functional enable is tied high rather than low: tied low, sign-off's
@@ -193,16 +199,17 @@ Each of these is unmet or unchecked, and stands with its reason:
   that needs a gated register can move the enable.
 - Three islands stand in the column gap, whose rows no other site reaches within 150 um.
 - The locked limits plan 64,000 cells and the requirement about 32,000. The block has 56,478
-  placed cells in the base outline (run r24). Listed in ``signoff/pending``.
+  placed cells in the base outline (run r27). Listed in ``signoff/pending``.
 - No metal or Activ fill is drawn, so sign-off did not check the density rules. The chip fills
   over the block and may add at most 10% to its signal nets' capacitance.
 - Two mutants survive the bench (29 of 30 and 19 of 20 caught), as in release 1.0: a missing
   reset of the lane input codes and an inverted acknowledge term of the APB access state. The
   third survivor of release 1.1, a stuck read select of bank 4's SRAM, was set aside by sign-off's
-  RAM rule in both outlines' runs, so no better test is owed for it.
+  RAM rule in both outlines' runs (r24, r27) and release runs (r28), so no better test is owed
+  for it.
 - The SRAMs are black boxes to DRC and LVS, and crossings are judged on structure only.
 - The release runs leave out the kit's extra DRC rules, as sign-off does at a release of over
   10,000 cells.
 - The clock, port and fill figures of the integration notes come from the views and the flow's
-  extraction (run r24), not from sign-off's. The power over the whole workload run was not
-  measured again for release 1.2.
+  extraction (run r24; the views of run r27 are the same files), not from sign-off's. The power
+  over the whole workload run was not measured again for release 1.2.
