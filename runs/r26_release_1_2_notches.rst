@@ -57,7 +57,7 @@ patches on the routed database (flow/sram_notches.tcl)          0, 0        0   
   cleared: there the strip from the east column to x = 2,240 um carries about 330 wires north
   across y = 734.4 um, 97 to 99% of its Metal2 and 92 to 95% of its Metal4 capacity, with room
   left only further east. The router stops once every edge over the adjusted capacity has free
-  tracks of the full capacity (GRT-9010), also with the iteration limit given, so the last
+  tracks of the full capacity, also with the iteration limit given, so the last
   tracks stay.
 - Keeping the logic east of the column's foot at 30% density lowered that strip's Metal4 use to
   80 to 84%, but its Metal2 stayed at 97% and 3 tracks remained. This scratch run loaded both
