@@ -44,15 +44,24 @@ $(VIEWS)/spares.csv: $(VIEW_DB) flow/spare_table.py
 	@mkdir -p $(@D)
 	flow/spare_table.py $(BUILD)/final/$(TOP).def --outline $(OUTLINE) --output $@
 
+# The fingerprint of the final DEF: cells, masters, places, orientations and wires. Release 1.3
+# starts only from a 1.2 database whose fingerprint equals the committed one.
+$(VIEWS)/fingerprint.txt: $(VIEW_DB) flow/fingerprint.py
+	@mkdir -p $(@D)
+	flow/fingerprint.py $(BUILD)/final/$(TOP).def --output $@
+
 views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEW_SPEFS) $(VIEW_LIBS) \
-    $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc $(VIEWS)/$(TOP)_boundary.sdc $(VIEWS)/spares.csv
+    $(VIEWS)/$(TOP)_func.sdc $(VIEWS)/$(TOP)_shift.sdc $(VIEWS)/$(TOP)_boundary.sdc $(VIEWS)/spares.csv \
+    $(VIEWS)/fingerprint.txt $(VIEWS_EXTRA)
 
 # COMMITTED VIEWS
-# The abstract, the timing models and the spare table are kept in views/OUTLINE, where sign-off's
-# rebuilt check compares them with the ones just built.
-views-commit: $(VIEWS)/$(TOP).lef $(VIEW_LIBS) $(VIEWS)/spares.csv
-	@mkdir -p views/$(OUTLINE)
-	cp $^ views/$(OUTLINE)/
+# The abstract, the timing models, the spare tables and the fingerprint are kept in views/OUTLINE
+# for release 1.2 and views/OUTLINE-1.3 for release 1.3, where sign-off's rebuilt check compares
+# them with the ones just built.
+COMMITTED_VIEWS := views/$(notdir $(BUILD))
+views-commit: $(VIEWS)/$(TOP).lef $(VIEW_LIBS) $(VIEWS)/spares.csv $(VIEWS)/fingerprint.txt $(VIEWS_EXTRA)
+	@mkdir -p $(COMMITTED_VIEWS)
+	cp $^ $(COMMITTED_VIEWS)/
 
 # INTEGRATION FIGURES
 # Pin, supply and chain tables from the final DEF, which doc/integration.rst includes, and the

@@ -38,3 +38,8 @@ built = "build/base/views/*.lib"
 [[rebuilt]]
 committed = "views/base/spares.csv"
 built = "build/base/views/spares.csv"
+
+# The fingerprint of the final DEF (flow/fingerprint.py), from which release 1.3 starts.
+[[rebuilt]]
+committed = "views/base/fingerprint.txt"
+built = "build/base/views/fingerprint.txt"

@@ -49,3 +49,8 @@ built = "build/narrow/views/*.lib"
 [[rebuilt]]
 committed = "views/narrow/spares.csv"
 built = "build/narrow/views/spares.csv"
+
+# The fingerprint of the final DEF (flow/fingerprint.py), from which release 1.3 starts.
+[[rebuilt]]
+committed = "views/narrow/fingerprint.txt"
+built = "build/narrow/views/fingerprint.txt"
