@@ -2,7 +2,7 @@
 # Included by the Makefile after tools/tools.mk, which defines the simulator command.
 
 .PHONY: scan-shift scan-shift-fault reset-xcheck reset-xcheck-fault pin-compare pin-compare-fault \
-    spare-check spare-check-fault
+    spare-check spare-check-fault spare-check-used-fault
 
 CHECK_STAGE ?= stitch
 CHECK_NETLIST ?= $(BUILD)/$(CHECK_STAGE)/$(TOP).v
@@ -16,8 +16,8 @@ scan-shift: $(CHECK_STAGE)
 	checks/scan_shift/scan_shift $(CHECK_NETLIST) --sim "$(CHECK_SIM)" --work $(CHECKS_DIR)/scan_shift
 
 # FOUR-STATE RESET
-reset-xcheck: $(CHECK_STAGE)
-	checks/reset_xcheck/reset_xcheck --rtl $(RTL_LIST) --netlist $(CHECK_NETLIST) --sim "$(CHECK_SIM)" \
+reset-xcheck: $(CHECK_STAGE) $(CHECK_RTL_LIST)
+	checks/reset_xcheck/reset_xcheck --rtl $(CHECK_RTL_LIST) --netlist $(CHECK_NETLIST) --sim "$(CHECK_SIM)" \
 	    --work $(CHECKS_DIR)/reset_xcheck
 
 # PIN POSITIONS
@@ -80,13 +80,15 @@ overflow-check-fault: $(BUILD)/groute/$(TOP).odb
 	@echo "overflow-check-fault: the damaged grid fails as it should"
 
 # SPARE CELLS
-# Reads the final layout as it stands, since make signoff has built it.
+# Reads the final layout as it stands, since make signoff has built it. Release 1.3 also reads its
+# table of used spares, whose cells are held to their rows instead of the rules of free spares.
 SPARE_CHECK = checks/spare_check --settings flow/settings.tcl --top $(TOP)
 SPARE_DEF ?= $(BUILD)/final/$(TOP).def
 SPARE_NETLIST ?= $(BUILD)/final/$(TOP).v
+SPARE_USED ?= $(if $(filter 1.3,$(RELEASE)),$(BUILD)/connect/used_spares.csv)
 
 spare-check:
-	$(SPARE_CHECK) --def $(SPARE_DEF) --netlist $(SPARE_NETLIST)
+	$(SPARE_CHECK) --def $(SPARE_DEF) --netlist $(SPARE_NETLIST) $(if $(SPARE_USED),--used $(SPARE_USED))
 
 # This passes only when the check fails on a copy of the layout without its spare cells, on one
 # whose first island has lost a diode, and on one that keeps only the first island.
@@ -102,3 +104,30 @@ spare-check-fault:
 	    grep -q "^FAIL $$item:" $$copy.txt || { echo "spare-check-fault: $$copy.def failed for another reason"; exit 1; }; \
 	done
 	@echo "spare-check-fault: the three damaged copies fail as they should"
+
+# This passes only when the layout passes with its table of used spares, fails without it, and
+# fails on a copy of the table whose first row puts its first pin on the net of another pin.
+SPARE_USED_FAULT := $(CHECKS_DIR)/spare_check_used_fault
+
+spare-check-used-fault:
+	@test -n "$(SPARE_USED)" || { echo "spare-check-used-fault: name the table of used spares with SPARE_USED"; exit 1; }
+	@mkdir -p $(SPARE_USED_FAULT)
+	@$(SPARE_CHECK) --def $(SPARE_DEF) --netlist $(SPARE_NETLIST) --used $(SPARE_USED) > $(SPARE_USED_FAULT)/table.txt \
+	    || { cat $(SPARE_USED_FAULT)/table.txt; echo "spare-check-used-fault: the layout fails with its own table"; exit 1; }
+	@$(SPARE_CHECK) --def $(SPARE_DEF) --netlist $(SPARE_NETLIST) | tee $(SPARE_USED_FAULT)/none.txt \
+	    && { echo "spare-check-used-fault: the used cells passed without the table"; exit 1; }; \
+	grep -Eq '^FAIL (flops|ties):' $(SPARE_USED_FAULT)/none.txt \
+	    || { echo "spare-check-used-fault: failed without the table for another reason"; exit 1; }
+	@awk -F, -v OFS=, -v cell=$(SPARE_USED_FAULT)/cell.txt '/^#/ || !header++ { print; next } \
+	    !done++ { count = split($$7, word, " "); split(word[1], first, "="); \
+	        for (position = 2; position <= count; position++) { split(word[position], other, "="); if (other[2] != first[2]) break } \
+	        if (position > count) exit 1; \
+	        $$7 = first[1] "=" other[2]; for (position = 2; position <= count; position++) $$7 = $$7 " " word[position]; \
+	        print $$2 > cell } { print }' $(SPARE_USED) > $(SPARE_USED_FAULT)/moved.csv \
+	    || { echo "spare-check-used-fault: no row of $(SPARE_USED) has two pins on different nets"; exit 1; }
+	@cell=$$(cat $(SPARE_USED_FAULT)/cell.txt); \
+	$(SPARE_CHECK) --def $(SPARE_DEF) --netlist $(SPARE_NETLIST) --used $(SPARE_USED_FAULT)/moved.csv \
+	    | tee $(SPARE_USED_FAULT)/moved.txt && { echo "spare-check-used-fault: the moved connection of $$cell was not caught"; exit 1; }; \
+	grep -q "^FAIL used: $$cell/" $(SPARE_USED_FAULT)/moved.txt \
+	    || { echo "spare-check-used-fault: the moved table failed for another reason"; exit 1; }
+	@echo "spare-check-used-fault: the layout passes with its table and fails without it and with a moved connection"
