@@ -180,7 +180,7 @@ change at rising edges of ``core_clk``, APB-domain ones at rising edges of
      - 1
      - apb
      - north
-     - conflict interrupt, a level
+     - interrupt of CONFLICT and OVERRUN, a level (section Interrupt)
 
 Every core-domain output is 0 while the core is in reset, and ``irq_conflict`` is
 0 while the APB side is in reset.
@@ -205,7 +205,7 @@ Every register is reset by the core reset.
      - CTRL
      - RW
      - 0x0
-     - [0] ENABLE, [1] IRQ_ENABLE
+     - [0] ENABLE, [1] IRQ_ENABLE, [2] OVERRUN_IRQ_ENABLE
    * - 0x004
      - STATUS
      - RO, W1C
@@ -247,8 +247,8 @@ Every register is reset by the core reset.
    * - 0x020
      - PARAM
      - RO
-     - SPLIT_CAPABLE (constant)
-     - [3:0] SPLIT_CAPABLE
+     - 0x14 with SPLIT_CAPABLE = 4 (constant)
+     - [3:0] SPLIT_CAPABLE, [7:4] METAL_REVISION (1)
    * - 0x100 + 4i, i = 0 to 47
      - MAP[i]
      - RW
@@ -258,6 +258,10 @@ Every register is reset by the core reset.
 SECOND and SPLIT exist only in split-capable entries, i = 16d + 2l with
 l < SPLIT_CAPABLE. In every other entry they read 0 and writes to them are
 ignored. RUNNING reads as ``status_running``. A drop counter saturates at 65,535.
+
+The three CTRL fields all lie in byte lane 0, so a CTRL write with
+``apb_pstrb[0]`` low changes none of them. METAL_REVISION counts the metal-only
+revisions of the block and is 1 in release 1.3.
 
 Input lanes
 ===========
@@ -318,11 +322,48 @@ acknowledge handshake:
    fall before it raises the request again. A new access waits with
    ``apb_pready`` low in the meantime.
 
+The core edge of step 2 comes after ``apb_psel`` rose and at least two
+``apb_clk`` periods (40 ns) before ``apb_pready`` rises, because the acknowledge
+still has to pass its synchroniser and the state machine's register. A write
+takes effect at that edge. A read returns the register as it stood just before
+that edge, with every field from the same cycle.
+
 Writes honour ``apb_pstrb`` per byte lane. Reads ignore ``apb_pstrb``.
 
-``irq_conflict`` is high while the core's CONFLICT flag and CTRL.IRQ_ENABLE are
-both 1. It passes a two-flop synchroniser into ``apb_clk``, so it follows the core
-state by 2 to 3 ``apb_clk`` cycles.
+Interrupt
+=========
+
+``irq_conflict`` keeps the name of release 1.2 but has two sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flag
+     - enable
+     - cleared by
+   * - STATUS[4] CONFLICT
+     - CTRL[1] IRQ_ENABLE
+     - a write of 1 to STATUS[4]
+   * - STATUS[3] OVERRUN
+     - CTRL[2] OVERRUN_IRQ_ENABLE
+     - a write of 1 to STATUS[3]
+
+At every ``core_clk`` edge a core register takes
+(CONFLICT and IRQ_ENABLE) or (OVERRUN and OVERRUN_IRQ_ENABLE), from the flags
+and enables as they stood after the edge before. This level passes a two-flop
+synchroniser into ``apb_clk``, so the pin changes at the second or third
+``apb_clk`` rising edge after a flag or an enable changes. A testbench must
+accept either level inside that window and not expect an exact cycle. The
+interrupt is a level. It stays high until software clears the flag or the
+enable, and it falls with the same delay after that write takes effect, which
+is at the latest one ``apb_clk`` and one ``core_clk`` period after ``apb_pready``
+rises for the write.
+
+The core reset clears both flags and all three CTRL fields, and the pin falls
+with the same delay. The APB reset holds the pin at 0 and leaves the flags and
+enables as they are. After ``apb_rst_n`` rises, the pin follows the core again
+from the fourth ``apb_clk`` rising edge: two edges for the APB reset
+synchroniser and two for the interrupt's.
 
 Where requests meet
 ===================
@@ -380,7 +421,45 @@ a drop, the event is the cycle at the west pins that caused it. For an overrun
 it is the hand-over edge of the dropped frame, where ``status_frame`` toggles.
 
 Inside the core, a flag set in the same cycle as its clear stays set, and a
-drop in the clearing cycle is counted after the clear.
+drop or an overrun in the clearing cycle is counted after the clear (OVERRUNS
+then reads 1).
+
+Interrupt against clears and enable writes
+------------------------------------------
+
+The APB side has one access in progress at a time, and each access reaches the
+core as its own request. A W1C of STATUS and a write of CTRL therefore never take
+effect in the same core cycle, and their effects come in the order of the
+accesses. What can meet in one core cycle is either write and a new drop or
+overrun. The outcomes are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - in one core cycle
+     - flag and enable after the edge
+     - interrupt register at the next edge
+   * - CTRL write that sets an enable, and an event of its flag
+     - both 1
+     - 1
+   * - CTRL write that clears an enable, and an event of its flag
+     - flag 1, enable 0
+     - 0 for that term
+   * - W1C of a flag, and an event of that flag
+     - flag 1
+     - 1 if the enable is 1
+   * - W1C of OVERRUN or CONFLICT, and an event of the other flag
+     - cleared flag 0, other flag 1
+     - the other term
+
+The flags and the enables are updated at the same edge and the interrupt
+register reads only their registered values, so each outcome is that of the
+state after the edge. A flag that is set and then cleared at the next edge,
+or an enable that is set for one cycle, gives the interrupt register a single
+``core_clk`` cycle at 1. The pin may then show one ``apb_clk`` cycle at 1 or stay
+at 0. At the pins, an event before ``apb_psel`` rose for a write meets the old
+value, one after ``apb_pready`` rose meets the new value, and one in between
+may meet either, as in the update window above.
 
 Bank conflicts
 --------------
@@ -477,3 +556,25 @@ Minimum reset length
 
 Each reset must stay asserted for at least four ``apb_clk`` periods (80 ns) with
 both clocks running. The derivation is in the specification, section Resets.
+
+Changes from release 1.2
+========================
+
+Release 1.3 differs from release 1.2 only in these fields and in the interrupt.
+Every other port, register, timing and outcome above is that of 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - release 1.3
+   * - CTRL[2]
+     - reads 0, writes ignored
+     - OVERRUN_IRQ_ENABLE, RW, reset 0 by the core reset
+   * - ``irq_conflict``
+     - CONFLICT and IRQ_ENABLE
+     - also OVERRUN and OVERRUN_IRQ_ENABLE
+   * - PARAM[7:4]
+     - reads 0
+     - METAL_REVISION, reads 1

@@ -375,7 +375,7 @@ The two clocks are asynchronous. Everything crosses between them through
 - the APB request and its acknowledge, with the address, write data, strobes,
   direction and read data held stable in flip-flops while they cross (a
   qualified crossing),
-- the CONFLICT and IRQ_ENABLE state into ``apb_clk`` for ``irq_conflict``,
+- the interrupt register into ``apb_clk`` for ``irq_conflict``,
 - the core reset into ``apb_clk``.
 
 Every crossing carries a maximum delay of one ``core_clk`` period and no hold
@@ -821,3 +821,39 @@ Figures measured by the testbench
   ``status_write``.
 - ``FIGURE conflicts N`` is the total of drops counted by the block in the
   conflict run, read from the drop counters, and must equal the model's.
+
+Release 1.3 function
+====================
+
+The chip's DAQ firmware must see a dropped frame without polling STATUS, and
+software must tell the changed parts from those of release 1.2. Release 1.3
+therefore adds an overrun interrupt and a revision field, as a metal-only change
+of both outlines on the spare cells of 1.2:
+
+- CTRL[2] OVERRUN_IRQ_ENABLE is read and write, reset to 0 by the core reset,
+  and written with byte lane 0 like CTRL[1:0].
+- ``irq_conflict`` keeps its name, since the pins are frozen. It is high while
+  CONFLICT and IRQ_ENABLE are both 1, or OVERRUN and OVERRUN_IRQ_ENABLE are
+  both 1. The path is that of 1.2, one ``core_clk`` register and then the
+  two-flop synchroniser into ``apb_clk``.
+- PARAM[7:4] METAL_REVISION reads 1, where 1.2 reads 0.
+
+Every other register, port and behaviour is exactly that of 1.2. The interface
+document gives the fields, the interrupt's terms and the outcome where an
+overrun, a clear and an enable write meet.
+
+The 1.2 RTL, model and testbench stay as they are. The 1.3 changes to each are
+patches in ``eco/`` that make applies to a copy under ``build/eco/src``. The
+patched testbench keeps the eleven runs of 1.2 and adds a twelfth, ``metal``,
+which covers:
+
+- CTRL[2] written with each of the 16 strobe patterns and read back, and its
+  reset value under the core reset alone and the APB reset alone,
+- the interrupt from each term alone and from both, with each enable off, and
+  its fall after the W1C of each flag within the synchroniser's delay,
+- a W1C of OVERRUN and CONFLICT and a CTRL write that flips
+  OVERRUN_IRQ_ENABLE, in both orders, swept over 42 leads before a dropped
+  hand-over so that the overrun falls in the core cycle of each,
+- reads of FRAMES swept across a hand-over, with every read of the run held to
+  the capture deadline of two ``apb_clk`` periods before ``apb_pready``,
+- PARAM with its revision.
