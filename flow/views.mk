@@ -58,8 +58,10 @@ views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEW_SPEFS) $
 # The abstract, the timing models, the spare tables and the fingerprint are kept in views/OUTLINE
 # for release 1.2 and views/OUTLINE-1.3 for release 1.3, where sign-off's rebuilt check compares
 # them with the ones just built.
+# Release 1.3 keeps no abstract of its own: its configurations hold the built one to 1.2's.
 COMMITTED_VIEWS := views/$(notdir $(BUILD))
-views-commit: $(VIEWS)/$(TOP).lef $(VIEW_LIBS) $(VIEWS)/spares.csv $(VIEWS)/fingerprint.txt $(VIEWS_EXTRA)
+views-commit: $(if $(filter 1.2,$(RELEASE)),$(VIEWS)/$(TOP).lef) $(VIEW_LIBS) $(VIEWS)/spares.csv $(VIEWS)/fingerprint.txt \
+    $(VIEWS_EXTRA)
 	@mkdir -p $(COMMITTED_VIEWS)
 	cp $^ $(COMMITTED_VIEWS)/
 
