@@ -94,8 +94,10 @@ puts "antenna violations $antennas"
 if {$antennas} { error "$antennas antenna violations on the new wires" }
 
 # SRAM PIN NOTCHES
+# Only the changed nets are compared: release 1.2's step patched the others, and would patch the
+# gaps beside its own patches again.
 source flow/sram_notches.tcl
-set patches [sram_pin_notches $::env(SRAM_PIN_METAL) $reports/sram_notches.rpt]
+set patches [sram_pin_notches $::env(SRAM_PIN_METAL) $reports/sram_notches.rpt [dict keys $changed]]
 puts "sram pin notch patches $patches"
 
 # SAVE

@@ -11,8 +11,9 @@
 # 0.21 um beside it, the gap between them is filled with a Metal2 patch of that net, so that the
 # two become one shape without a notch. Metal2 of another net that close, or a gap that is only
 # diagonal, stops the stage with an error, since a patch cannot mend it. Nets that no SRAM pin joins
-# are not compared; sign-off's DRC reads the whole layout. The patches are written to the report.
-proc sram_pin_notches {list_file report_file} {
+# are not compared, nor, where only_nets names some, the nets that it leaves out; sign-off's DRC
+# reads the whole layout. The patches are written to the report.
+proc sram_pin_notches {list_file report_file {only_nets ""}} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
     set dbu [$tech getDbUnitsPerMicron]
@@ -90,6 +91,7 @@ proc sram_pin_notches {list_file report_file} {
         # Each net's Metal2 near the SRAM against the layout's Metal2 of every pin, from the
         # macro's edge to the end of the listed metal.
         dict for {net dbnet} $nets {
+            if {[llength $only_nets] && $net ni $only_nets} continue
             foreach rect [metal2_rects $dbnet $layer $window] {
                 lassign $rect rx1 ry1 rx2 ry2
                 foreach band $bands {
