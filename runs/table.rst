@@ -50,3 +50,10 @@ and area the standard-cell area without fill.
    r26, 9156f59 to 0e4ae21, "rebuild on a new machine (r24's two notches again); pin-drawn SRAM abstract (narrow 5 tracks over, not kept); ECO patches at SRAM pins, narrow --only drc", not timed, n/a, not timed, "0 and 0 tracks (0 and 5 with the pin-drawn abstract)", "0 (narrow, --only drc)", n/a, r26_release_1_2_notches.rst
    r27, 7b79039, "make signoff, clean checkout: SIGNOFF PASS, both outlines; every project step passed", "+0.547, +0.784 ns", 0, "+0.101, +0.113 ns", "0 and 0 tracks", 0, "868,281 and 875,408", r27_release_1_2_signoff.rst
    r28, 7b79039, "signoff --release, both outlines: SIGNOFF PASS", "+0.547, +0.784 ns", 0, "+0.101, +0.113 ns", "0 and 0 tracks", 0, "868,281 and 875,408", r27_release_1_2_signoff.rst
+   r29, e039668, "release 1.3 plan: cones, taps, spares (no route)", n/a, n/a, n/a, n/a, n/a, n/a, r29_release_1_3_plan.rst
+   r30a, 56ccc21 before, "1.3 base, incremental route of the changed nets: 12,296 other nets moved", not timed, n/a, not timed, not run, not run, "868,281", r30_release_1_3_eco.rst
+   r30b, 56ccc21 before, "1.3 base, wires held; 3 tapped nets lost Via4 and Metal5 (frozen fails); read bit 2 -0.815 ns", -0.815, n/a, +0.101, not run, not run, "868,281", r30_release_1_3_eco.rst
+   r30c, 56ccc21 before, "1.3 narrow, stacked decode taps: ENABLE -0.399 ns", -0.399, n/a, +0.113, not run, not run, "875,408", r30_release_1_3_eco.rst
+   r30d, 7574473, "1.3, ten plans each, best kept; sign-off slack", "+0.547, +0.784", 0, "+0.101, +0.113", "0 and 0 tracks", not run, "868,281 and 875,408", r30_release_1_3_eco.rst
+   r31, 7574473, "make signoff, clean checkout: SIGNOFF PASS, 1.2 and 1.3 of both outlines; every project step passed", "+0.547, +0.784 ns", 0, "+0.101, +0.113 ns", "0 and 0 tracks", 0, "868,281 and 875,408", r31_release_1_3_signoff.rst
+   r32, 7574473, "signoff --release, 1.3 of both outlines: SIGNOFF PASS", "+0.547, +0.784 ns", 0, "+0.101, +0.113 ns", "0 and 0 tracks", 0, "868,281 and 875,408", r31_release_1_3_signoff.rst
