@@ -16,6 +16,8 @@ result as of the sign-off run r04 for R1 to R12, of runs r07 to r11 for
 R13 to R20, and of runs r13 to r18 for P1 to P5 and R21 to R27. Release 1.1 was
 read again as production base layers (L1 to L4), and the plan of release 1.2 was
 reviewed against it (Q1 to Q4); their results are those of runs r19 to r22.
+The plan of release 1.3, a metal-only change on the spares of 1.2, was reviewed
+the same way (E1 to E4); their results are those of runs r30 and r31.
 
 .. list-table::
    :header-rows: 1
@@ -379,6 +381,53 @@ reviewed against it (Q1 to Q4); their results are those of runs r19 to r22.
        bound was measured quiet and under load.
      - ``make signoff``, release runs
      - mutant 105 set aside in both outlines' runs of r21 and r24, in both release runs of r22, in the base release run of r25, in both outlines' runs of r27 and in both release runs of r28
+   * - E1
+     - The ECO's start is not tied to the released masks: a tool upgrade
+       rebuilds 1.2, and a start with moved cells passes base_layers while
+       the views cannot see it.
+     - high
+     - A fingerprint of each outline's 1.2 final DEF (cells, masters, places,
+       orientations, each net's pins, wires, special wires, vias) is committed
+       with its generator, held by the 1.2 configurations' rebuilt check, and
+       the start stage stops where the rebuilt DEF differs.
+     - ``flow/fingerprint.py``, the ``start`` stage of ``flow/metal.mk``
+     - the stage stopped on a start with one cell moved by one site (r30);
+       the rebuilt 1.2 layouts matched in r31
+   * - E2
+     - The mask and timing budgets were checked nowhere: new wires with
+       Metal5 allowed and the router's moves change Via4, Metal5 or the clock
+       wires and still pass.
+     - high
+     - ``[frozen]`` keeps base_layers, pins, outline and clock_tree and holds
+       Via4, Metal5, TopVia1 and TopMetal1; goals bound setup and hold slack
+       (1.2's less 0.02 ns) and power (1.2's plus 0.5%). The changed nets are
+       routed on Metal2 to Metal4 with every other net's wires held, no net
+       with Via4 or Metal5 is tapped, and the route stage fails where any
+       other wire differs from 1.2's.
+     - the 1.3 sign-off runs, ``flow/metal_compare.py``
+     - the first route changed Via4 and Metal5 on 3 tapped nets and sign-off's
+       frozen check failed (r30); the committed flow moves no other wire and
+       passes frozen and the goals in both outlines (r31)
+   * - E3
+     - The proof between the outlines pairs unused spares: each outline takes
+       its own nearest island, and the base's used flop pairs with the
+       narrow outline's tied one.
+     - medium
+     - The outline equivalence of 1.3 pairs the used spare flops by role from
+       the two tables of used spares, renaming the narrow island of each to
+       the base island of the same role.
+     - ``make equiv-outlines-1.3`` and ``equiv-outlines-1.3-fault``
+     - without the pairing the proof fails on ``spare_0_flop0`` and
+       ``irq_core``; with it, it passes, and fails on a damaged copy (r31)
+   * - E4
+     - The spare check fails on any used spare, and leaving it out leaves the
+       other islands unchecked.
+     - medium
+     - ``checks/spare_check --used`` holds each used cell to its row of the
+       table of used spares and every other spare to 1.2's rules.
+     - ``make spare-check`` with ``RELEASE=1.3``, ``spare-check-used-fault``
+     - passes on both 1.3 layouts; fails without the table and on a table
+       with one connection moved (r31)
 
 The review also recomputed the number formats, split conservation, sum widths,
 bank skew and port count, crossbar priority, write latency, ping-pong

@@ -703,6 +703,71 @@ that band beside a pin of the same net leaves a Metal2 notch that the router
 does not see; the ECO stage's patch step (``flow/sram_notches.tcl``) fills such
 gaps and must run after the route of a metal-only change too.
 
+Release 1.3
+===========
+
+Release 1.3 is a metal-only change of both outlines of release 1.2 (release
+notes of 1.3, runs r29 to r31). Every cell, its place and orientation, the fill,
+the pins, the outline, the clock tree and every shape from Via4 up are those of
+1.2, so the chip reuses 1.2's base-layer masks and its Metal5 and TopMetal1
+masks. Only the masks of Metal1 to Metal4 and Via1 to Via3 change.
+
+For the firmware:
+
+- CTRL[2] OVERRUN_IRQ_ENABLE is new, read and write, written with byte lane 0
+  and cleared by the core reset.
+- ``irq_conflict`` is high while CONFLICT and IRQ_ENABLE are both 1, or OVERRUN
+  and OVERRUN_IRQ_ENABLE are both 1. With CTRL[2] at 0 it behaves as in 1.2.
+- PARAM[7:4] METAL_REVISION reads 1 (0 in 1.2): PARAM reads 0x14 in 1.3 and
+  0x04 in 1.2, which tells the two apart.
+
+For the chip:
+
+- The abstract of each outline is the same file as 1.2's (sign-off's rebuilt
+  check holds the built 1.3 abstract to ``views/<outline>/akialoa_ctr.lef``).
+- The pins, their shapes and layers, the supplies and the keep-out are
+  unchanged (``checks/pin_compare --same`` on 1.2 and 1.3 of each outline).
+- The timing models of 1.3 are in ``views/<outline>-1.3``. Against 1.2, no
+  table of any arc moved by more than 0.02 ns but the setup constraint of
+  ``apb_pwdata[2]`` at the slow corner, which rises by 0.034 ns (rise) and
+  0.025 ns (fall) in the base outline and by 0.034 and 0.032 ns in the narrow
+  (``flow/liberty_moves.py``). The typical and fast views moved by at most
+  0.019 ns. The chip need re-time nothing else.
+- The SPEF, netlist and GDS views change with the new wires. The SDC views of
+  the base outline are those of 1.2. In the narrow outline's SDC views the
+  ``apb_clk`` port budgets refer to ``registers.request`` in place of
+  ``registers.state[1]``, the register whose clock arrival now lies nearest the
+  mean; the budgets are otherwise the same.
+
+Each outline uses 12 of its 570 spare cells, listed with their roles and
+connections in ``views/<outline>-1.3/used_spares.csv``:
+
+.. list-table:: Spares used by release 1.3
+   :header-rows: 1
+
+   * - role
+     - base
+     - narrow
+   * - OVERRUN_IRQ_ENABLE and its load mux
+     - ``spare_0_flop0``, ``spare_0_mux0``
+     - ``spare_6_flop1``, ``spare_6_mux0``
+   * - interrupt term (AOI, inverter)
+     - island 0
+     - island 3
+   * - read data bit 2 (NAND, NOR, 2 inverters)
+     - islands 0 and 3
+     - islands 0 and 3
+   * - read data bit 4 (NAND, NOR, 2 inverters)
+     - island 2
+     - islands 2 and 6
+
+The used flop keeps its place in its scan chain, and its reset now comes from
+a leaf of the synchronised core reset tree (``net7057`` in the base outline,
+``net8427`` in the narrow). The remaining 558 spares of each outline keep the
+connections of 1.2, which ``checks/spare_check`` holds together with the table
+of used spares. Islands 0, 2, 3 and 6 have fewer free cells of the used kinds;
+every island keeps its three diodes.
+
 Fill
 ====
 
