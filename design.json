@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 7.1286,
-      "target_ns": 7.1286
+      "period_ns": 6.2375,
+      "target_ns": 6.2375
     },
     {
       "port": "apb_clk",
@@ -57,17 +57,18 @@
     "seconds": 6,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
+      "+test=workload +period_ns=6.2375",
       "+test=conflicts",
       "+test=splits",
       "+test=framing",
-      "+test=reenable",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reenable +period_ns=6.2375",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7 +period_ns=6.2375",
       "+test=overrun",
       "+test=mapwin",
-      "+test=apb",
+      "+test=apb +period_ns=6.2375",
       "+test=crossbar +rounds=10 +watchdog_ns=2000000",
-      "+test=crossbar +seed=5"
+      "+test=crossbar +seed=5",
+      "+test=metal +period_ns=6.2375"
     ]
   },
   "spec": "doc/spec.rst",

@@ -12,7 +12,7 @@ top_supply_layer = "TopMetal1"
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 7.1286
+period_ns = 6.2375
 uncertainty_ns = [0.05, 0.21]
 
 [[timing.clock]]
