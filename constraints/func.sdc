@@ -1,5 +1,10 @@
 # CLOCKS
-create_clock -name core_clk -period 7.1286 [get_ports core_clk]
+# The speed grade's period, 160.32 MHz. The power figure at the 140.28 MHz operating clock reads
+# this file with core_period set to 7.1286 ns beforehand.
+if {![info exists core_period]} {
+    set core_period 6.2375
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name apb_clk -period 20.0 [get_ports apb_clk]
 set_clock_uncertainty -setup 0.21 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -52,7 +57,7 @@ set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 # Both resets are asserted asynchronously and reach only the clears of their reset synchronisers
 # here (core_rst_n also the one on the APB side), which take care of the release. The bound keeps
 # the pin-to-clear wiring short.
-set_max_delay 7.1286 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 # Hold is cut for the same resets, since an input with no clock has no hold to meet.
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 
@@ -77,12 +82,12 @@ set_false_path -to [get_ports {scan_out[*]}]
 # CLOCK CROSSINGS
 # The APB request and its held address, data, strobes and direction reach the core through the
 # two-flop request synchroniser, so one core clock period bounds the skew between them.
-set_max_delay 7.1286 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # Hold is cut on the same asynchronous crossing, because the synchroniser takes any arrival.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 # The acknowledge and the interrupt level reach the APB side through two-flop synchronisers, and
 # the held read data is taken only after the acknowledge, so one core clock period bounds the skew
 # between them.
-set_max_delay 7.1286 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 # Hold is cut on the same asynchronous crossing, because the synchroniser takes any arrival.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

@@ -1,4 +1,4 @@
-include = ["signoff/akialoa_ctr.limits.toml", "signoff/timing.toml"]
+include = ["signoff/akialoa_ctr.limits.toml", "signoff/timing.toml", "signoff/faults.toml"]
 design = "design.json"
 
 [files]
@@ -10,23 +10,25 @@ gds = "build/base/final/akialoa_ctr.gds"
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 # POWER
-# Power is taken over the workload run's traffic, from the first to the last core_clk edge at
-# which every lane is valid (6,475.8 and 16,597.5 ns, from flow/capture_duty.py). The run is
-# fixed by the locked testbench, so the window holds for every netlist. Outside it the run
-# writes the map, waits for the lanes to drain and reads registers, with the lanes idle.
+# Power is taken over the workload run's traffic at the speed grade's period, from the first to
+# the last core_clk edge at which every lane is valid (5,954.2 and 14,936.9 ns, from
+# flow/capture_duty.py on the run at 6.2375 ns). The run is fixed by the locked testbench, so the
+# window holds for every netlist. Outside it the run writes the map, waits for the lanes to drain
+# and reads registers, with the lanes idle.
 [power]
 workload = "test=workload"
-from_ns = 6475
-to_ns = 16598
+from_ns = 5954
+to_ns = 14937
 
-# Release 1.0 (commit 03c3df9) drew 55.045 mW over the same window in this outline. Release 1.1
-# recovers at least 10% of it.
+# Release 1.3 drew 41.190 mW in this outline at 7.1286 ns. The grade allows that figure times the
+# clock ratio 8/7 and 3% for sizing.
 [[goal]]
 figure = "power_mw"
-max = 49.54
+max = 48.49
 
 # COMMITTED VIEWS
-# Written by make OUTLINE=base views and copied by views-commit.
+# Written by make OUTLINE=base views and copied by views-commit. Release 1.3's abstract stays in
+# views/base-1.3, and make signoff compares this one with it (checks/lef_compare).
 [[rebuilt]]
 committed = "views/base/*.lef"
 built = "build/base/views/*.lef"
@@ -39,7 +41,7 @@ built = "build/base/views/*.lib"
 committed = "views/base/spares.csv"
 built = "build/base/views/spares.csv"
 
-# The fingerprint of the final DEF (flow/fingerprint.py), from which release 1.3 starts.
+# The fingerprint of the final DEF (flow/fingerprint.py), from which a metal-only change starts.
 [[rebuilt]]
 committed = "views/base/fingerprint.txt"
 built = "build/base/views/fingerprint.txt"

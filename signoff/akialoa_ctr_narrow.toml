@@ -21,23 +21,25 @@ figure = "die_area_um2"
 max = 3808080.0
 
 # POWER
-# Power is taken over the workload run's traffic, from the first to the last core_clk edge at
-# which every lane is valid (6,475.8 and 16,597.5 ns, from flow/capture_duty.py). The run is
-# fixed by the locked testbench, so the window holds for every netlist. Outside it the run
-# writes the map, waits for the lanes to drain and reads registers, with the lanes idle.
+# Power is taken over the workload run's traffic at the speed grade's period, from the first to
+# the last core_clk edge at which every lane is valid (5,954.2 and 14,936.9 ns, from
+# flow/capture_duty.py on the run at 6.2375 ns). The run is fixed by the locked testbench, so the
+# window holds for every netlist. Outside it the run writes the map, waits for the lanes to drain
+# and reads registers, with the lanes idle.
 [power]
 workload = "test=workload"
-from_ns = 6475
-to_ns = 16598
+from_ns = 5954
+to_ns = 14937
 
-# Release 1.0 (commit 03c3df9) drew 56.100 mW over the same window in this outline. Release 1.1
-# recovers at least 10% of it.
+# Release 1.3 drew 41.398 mW in this outline at 7.1286 ns. The grade allows that figure times the
+# clock ratio 8/7 and 3% for sizing.
 [[goal]]
 figure = "power_mw"
-max = 50.49
+max = 48.73
 
 # COMMITTED VIEWS
-# Written by make OUTLINE=narrow views and copied by views-commit.
+# Written by make OUTLINE=narrow views and copied by views-commit. Release 1.3's abstract stays in
+# views/narrow-1.3, and make signoff compares this one with it (checks/lef_compare).
 [[rebuilt]]
 committed = "views/narrow/*.lef"
 built = "build/narrow/views/*.lef"
@@ -50,7 +52,7 @@ built = "build/narrow/views/*.lib"
 committed = "views/narrow/spares.csv"
 built = "build/narrow/views/spares.csv"
 
-# The fingerprint of the final DEF (flow/fingerprint.py), from which release 1.3 starts.
+# The fingerprint of the final DEF (flow/fingerprint.py), from which a metal-only change starts.
 [[rebuilt]]
 committed = "views/narrow/fingerprint.txt"
 built = "build/narrow/views/fingerprint.txt"
