@@ -80,10 +80,10 @@ puts "core_clk tree: $drivers_sized drivers of long nets sized up"
 
 # SRAM CLOCKS
 # The tree gives every SRAM a leaf buffer of its own, balanced with the flip-flops. That leaf is
-# then hung higher up the SRAM's own branch, on the net that brings the SRAM clock pin about
-# 0.5 ns ahead of the mean flip-flop arrival. The early clock gives the DOUT path that time and
+# then hung higher up the SRAM's own branch, on the net that brings the SRAM clock pin the planned
+# lead ahead of the mean flip-flop arrival. The early clock gives the DOUT path that time and
 # adds it to the hold margin of DIN and BM, which need up to 1.05 ns at the slow corner.
-set target_offset 0.5
+set target_offset $sram_clock_lead
 set leaf_cell sg13g2_buf_8
 set srams [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_cell} continue

@@ -135,6 +135,76 @@ foreach layer $blocked_layers {
 }
 odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 
+# READ REGISTERS
+# At the speed grade the SRAM read leaves about 0.8 ns for the DOUT wire, the pair select and the
+# read register's setup, so each bit's select and register are placed here, in the pair's channel
+# at the DOUT pins of that bit, and not left to the placer. A bit's cells are those from each
+# SRAM's DOUT pin to the first register, which both SRAMs of the pair must share. Bits take the
+# three rows at the channel's middle in turn, which leaves 33.7 um of row for each bit. The cells
+# stay fixed until global placement has placed the rest.
+proc bit_cells {net} {
+    set cells {}
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set loads [lmap iterm [$net getITerms] { if {[$iterm getIoType] ne "INPUT"} continue; $iterm getInst }]
+        if {[llength $loads] != 1} { return {} }
+        set inst [lindex $loads 0]
+        lappend cells $inst
+        if {[string match sg13g2_*df* [[$inst getMaster] getName]]} { return $cells }
+        set outputs [lmap iterm [$inst getITerms] { if {[$iterm getIoType] ne "OUTPUT"} continue; set iterm }]
+        if {[llength $outputs] != 1} { return {} }
+        set net [[lindex $outputs 0] getNet]
+        if {$net eq "NULL"} { return {} }
+    }
+    return {}
+}
+
+# The scan twin of the register is wider than the plain flop that synthesis gives.
+set register_width [[[ord::get_db] findMaster sg13g2_sdfrbpq_2] getWidth]
+set site_width [dbu 0.48]
+set read_cells 0
+foreach low [lsearch -all -inline -regexp $srams {srams\\?\[0\\?\]}] {
+    set high [string map {{srams\[0\]} {srams\[1\]}} $low]
+    set low_inst [$block findInst $low]
+    set high_inst [$block findInst $high]
+    if {$high_inst eq "NULL"} { error "no SRAM beside $low" }
+    lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
+        [list $low_inst $high_inst]] lower upper
+    set channel_bottom [[$lower getBBox] yMax]
+    set channel_top [[$upper getBBox] yMin]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $channel_bottom && [$box yMax] <= $channel_top
+            && [$box xMin] <= [[$lower getBBox] xMin] && [$box xMax] >= [[$lower getBBox] xMax]} {
+            lappend rows [$box yMin] [$row getOrient]
+        }
+    }
+    set rows [lsort -integer -stride 2 -index 0 $rows]
+    set middle [expr {[llength $rows] / 4}]
+    if {$middle < 2} { error "too few rows in the channel of $low" }
+    set bit_rows [lrange $rows [expr {2 * $middle - 2}] [expr {2 * $middle + 3}]]
+    for {set bit 0} {$bit < 64} {incr bit} {
+        set lower_cells [bit_cells [[$lower findITerm "A_DOUT\[$bit\]"] getNet]]
+        set upper_cells [bit_cells [[$upper findITerm "A_DOUT\[$bit\]"] getNet]]
+        if {![llength $lower_cells] || [lindex $lower_cells end] ne [lindex $upper_cells end]} {
+            error "no read register found for A_DOUT\[$bit\] of $low"
+        }
+        set cells [linsert $lower_cells 1 {*}[lmap inst $upper_cells { if {$inst in $lower_cells} continue; set inst }]]
+        lassign [lrange $bit_rows [expr {2 * ($bit % 3)}] end] y orient
+        set x [expr {[[[$lower findITerm "A_DOUT\[$bit\]"] getBBox] xCenter] - [[[lindex $cells 0] getMaster] getWidth] / 2}]
+        set x [expr {$x / $site_width * $site_width}]
+        foreach inst $cells {
+            $inst setLocation $x $y
+            $inst setOrient $orient
+            $inst setPlacementStatus FIRM
+            set width [expr {[string match sg13g2_*df* [[$inst getMaster] getName]] ? $register_width : [[$inst getMaster] getWidth]}]
+            incr x $width
+            incr read_cells
+        }
+    }
+}
+puts "read registers and selects placed in the channels: $read_cells cells"
+
 # PINS
 # West and east lanes stay below the narrow outline's SRAM block, and south pins east of the keep-out,
 # so neither outline moves them. A lane's bits are kept together, valid first.

@@ -103,6 +103,16 @@ foreach {region group} $fences {
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
 }
+
+# The read registers and selects that the floorplan fixed in the channels may now be legalised
+# with the rest.
+set released 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "FIRM"} continue
+    $inst setPlacementStatus PLACED
+    incr released
+}
+puts "read registers and selects released: $released"
 global_connect
 
 # SAVE

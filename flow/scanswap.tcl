@@ -27,8 +27,17 @@ foreach flop $flops {
     # Shared tie nets are dont_touch and must be opened for the swap.
     set kept [lmap {pin net} $connections { if {![$net isDoNotTouch]} continue; set net }]
     foreach net $kept { $net setDoNotTouch 0 }
+    # The read registers were placed by the floorplan and keep their places.
+    set status [$flop getPlacementStatus]
+    lassign [$flop getLocation] x y
+    set orient [$flop getOrient]
     odb::dbInst_destroy $flop
     set scan [odb::dbInst_create $block $twin $name]
+    if {$status ne "NONE"} {
+        $scan setOrient $orient
+        $scan setLocation $x $y
+        $scan setPlacementStatus $status
+    }
     dict for {pin net} $connections { [$scan findITerm $pin] connect $net }
     foreach net $kept { $net setDoNotTouch 1 }
     [$scan findITerm SCE] connect $scan_en

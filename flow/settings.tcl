@@ -73,6 +73,11 @@ set keepout_margin 2.0
 set hold_margin 0.05
 set setup_margin 0.25
 
+# SRAM CLOCK LEAD
+# The SRAM clock pins are hung this far ahead of the mean flip-flop arrival at the slow corner.
+# The read side wants more and the write side less, as derived in the specification.
+set sram_clock_lead 0.6
+
 # SCAN
 # Chains 0 to 10 take the core_clk flops and chain 11 the apb_clk ones. The first stage of a
 # synchroniser is named after the wrappers' register.
