@@ -80,12 +80,13 @@ overflow-check-fault: $(BUILD)/groute/$(TOP).odb
 	@echo "overflow-check-fault: the damaged grid fails as it should"
 
 # SPARE CELLS
-# Reads the final layout as it stands, since make signoff has built it. Release 1.3 also reads its
-# table of used spares, whose cells are held to their rows instead of the rules of free spares.
+# Reads the final layout as it stands, since make signoff has built it. A metal-only change also
+# reads its table of used spares, whose cells are held to their rows instead of the rules of free
+# spares.
 SPARE_CHECK = checks/spare_check --settings flow/settings.tcl --top $(TOP)
 SPARE_DEF ?= $(BUILD)/final/$(TOP).def
 SPARE_NETLIST ?= $(BUILD)/final/$(TOP).v
-SPARE_USED ?= $(if $(filter 1.3,$(RELEASE)),$(BUILD)/connect/used_spares.csv)
+SPARE_USED ?= $(if $(filter metal,$(RELEASE)),$(BUILD)/connect/used_spares.csv)
 
 spare-check:
 	$(SPARE_CHECK) --def $(SPARE_DEF) --netlist $(SPARE_NETLIST) $(if $(SPARE_USED),--used $(SPARE_USED))
@@ -131,3 +132,24 @@ spare-check-used-fault:
 	grep -q "^FAIL used: $$cell/" $(SPARE_USED_FAULT)/moved.txt \
 	    || { echo "spare-check-used-fault: the moved table failed for another reason"; exit 1; }
 	@echo "spare-check-used-fault: the layout passes with its table and fails without it and with a moved connection"
+
+# STANDARD-CELL AREA
+# This passes only when the floorplan check fails on its cell_area item with a copy of the
+# outline's settings whose budget is 1000 um2, on the final layout as it stands.
+.PHONY: floorplan-area-fault
+FLOORPLAN_DEF ?= $(BUILD)/final/$(TOP).def
+FLOORPLAN_NETLIST ?= $(BUILD)/final/$(TOP).v
+FLOORPLAN_AREA_FAULT := $(CHECKS_DIR)/floorplan_area_fault
+
+floorplan-area-fault:
+	@mkdir -p $(FLOORPLAN_AREA_FAULT)
+	@sed -E 's/^set cell_area_budget .*/set cell_area_budget 1000.0/' $(OUTLINE_TCL) > $(FLOORPLAN_AREA_FAULT)/outline.tcl
+	@grep -q '^set cell_area_budget 1000.0$$' $(FLOORPLAN_AREA_FAULT)/outline.tcl \
+	    || { echo "floorplan-area-fault: $(OUTLINE_TCL) sets no cell_area_budget"; exit 1; }
+	@checks/floorplan_check --def $(FLOORPLAN_DEF) --settings flow/settings.tcl \
+	    --outline-settings $(FLOORPLAN_AREA_FAULT)/outline.tcl --narrow-settings flow/outline_narrow.tcl \
+	    --outline $(OUTLINE) --netlist $(FLOORPLAN_NETLIST) | tee $(FLOORPLAN_AREA_FAULT)/check.txt \
+	    && { echo "floorplan-area-fault: the small budget was not caught"; exit 1; }; \
+	grep -q '^FAIL cell_area: .* over the budget of 1000 um2' $(FLOORPLAN_AREA_FAULT)/check.txt \
+	    || { echo "floorplan-area-fault: failed for another reason"; exit 1; }
+	@echo "floorplan-area-fault: the copy with a small budget fails as it should"
