@@ -2,15 +2,15 @@ OUTLINE ?= base
 TOP := akialoa_ctr
 BASE := build/base
 
-# Release 1.2 is built from the RTL. Release 1.3 is a metal-only change on 1.2's final database
-# of the same outline (flow/metal.mk), built in a folder of its own.
-RELEASE ?= 1.2
-ifeq ($(RELEASE),1.2)
+# Release 1.4 is built from the RTL. RELEASE=metal makes a metal-only change on 1.4's final
+# database of the same outline (flow/metal.mk), in a folder of its own.
+RELEASE ?= 1.4
+ifeq ($(RELEASE),1.4)
 BUILD := build/$(OUTLINE)
-else ifeq ($(RELEASE),1.3)
-BUILD := build/$(OUTLINE)-1.3
+else ifeq ($(RELEASE),metal)
+BUILD := build/$(OUTLINE)-metal
 else
-$(error RELEASE is 1.2 or 1.3)
+$(error RELEASE is 1.4 or metal)
 endif
 
 CHECK_THREADS ?= 4
@@ -22,7 +22,7 @@ include tools/equiv.mk
 include checks/checks.mk
 
 RTL_LIST ?= rtl/files.f
-CHECK_RTL_LIST = $(if $(filter 1.3,$(RELEASE)),$(ECO_RTL_LIST),$(RTL_LIST))
+CHECK_RTL_LIST = $(if $(filter metal,$(RELEASE)),$(ECO_RTL_LIST),$(RTL_LIST))
 SDC_FUNC ?= constraints/func.sdc
 SDC_SHIFT ?= constraints/shift.sdc
 OUTLINE_TCL := flow/outline_$(OUTLINE).tcl
@@ -56,7 +56,7 @@ endef
 LAYOUT_FILES := flow/settings.tcl $(OUTLINE_TCL) tools/tools.mk
 STAGE_FILES := flow/open.tcl $(LAYOUT_FILES) $(SDC_FUNC) $(OPT_HOOK)
 
-ifeq ($(RELEASE),1.2)
+ifeq ($(RELEASE),1.4)
 # SYNTHESIS
 # Both outlines use the netlist that the base outline stitched.
 ifeq ($(OUTLINE),base)
@@ -117,7 +117,7 @@ $(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.hash
 $(1): $(BUILD)/$(1)/$(TOP).odb
 endef
 
-ifeq ($(RELEASE),1.2)
+ifeq ($(RELEASE),1.4)
 
 $(eval $(call layout_stage,scanswap,floorplan,,))
 $(eval $(call layout_stage,grid,scanswap,,))
@@ -173,9 +173,10 @@ include checks/views.mk
 include flow/pictures.mk
 include flow/power.mk
 
-# RELEASE 1.3 SOURCES
-# Release 1.2's RTL, model and bench stay as they are. The patches in eco/ are applied to a copy
-# under build/eco/src, and build/eco/design.json names the patched files from the project's root.
+# METAL-CHANGE SOURCES
+# A metal-only change leaves the RTL, model and bench as they are. Its patches in eco/ are applied
+# to a copy under build/eco/src, and build/eco/design.json names the patched files from the
+# project's root.
 ECO_DIR := build/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN := $(ECO_DIR)/design.json
@@ -207,45 +208,38 @@ eco-synth: $(ECO_DIR)/synth/$(TOP).v
 
 # SIGN-OFF
 # Every stage is rebuilt where its inputs changed by content, so the tree equals one built from a
-# clean checkout. The base outline is built first, and the narrow one from its stitched netlist;
-# release 1.3 is then made on each outline's release 1.2. Each configuration's sign-off runs
-# alone, one after the other, then the equivalence of the two outlines' final netlists in each
-# release, the pin comparisons (narrow against base in each release, 1.3 against 1.2 in each
-# outline) and the project's own checks on each of the four layouts. Every step runs, also after a
-# failure, and the target fails if any did.
+# clean checkout. The base outline is built first, and the narrow one from its stitched netlist.
+# Each outline's sign-off runs alone, one after the other, then the equivalence of the two
+# outlines' final netlists, the pin comparison of narrow against base, and the project's own
+# checks on each layout: the abstract against release 1.3's, scan shift, the four-state reset,
+# floorplan and cell area, spares, keep-out and overflow. Every step runs, also after a failure,
+# and the target fails if any did.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 OUTLINES := base narrow
-RELEASES := 1.2 1.3
-signoff_config = signoff/akialoa_ctr$(if $(filter narrow,$(1)),_narrow)$(if $(filter 1.3,$(2)),_eco).toml
-release_build = build/$(1)$(if $(filter 1.3,$(2)),-1.3)
+signoff_config = signoff/akialoa_ctr$(if $(filter narrow,$(1)),_narrow).toml
 
 signoff:
 	$(MAKE) OUTLINE=base final views
 	$(MAKE) OUTLINE=narrow final views
-	$(MAKE) OUTLINE=base RELEASE=1.3 final views groute
-	$(MAKE) OUTLINE=narrow RELEASE=1.3 final views groute
-	$(MAKE) eco-source eco-synth
 	@failed=0; \
 	step() { name=$$1; shift; if "$$@"; then echo "STEP PASS $$name"; else echo "STEP FAIL $$name"; failed=1; fi; }; \
-	$(foreach release,$(RELEASES),$(foreach outline,$(OUTLINES),step signoff-$(outline)-$(release) \
-	    signoff run $(call signoff_config,$(outline),$(release)) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS);)) \
-	step equiv-outlines-1.2 $(MAKE) equiv-outlines; \
-	step equiv-outlines-1.3 $(MAKE) equiv-outlines-1.3; \
-	step pin-compare-1.2 $(MAKE) pin-compare PIN_STAGE=final; \
-	step pin-compare-1.3 checks/pin_compare build/base-1.3/final/$(TOP).def build/narrow-1.3/final/$(TOP).def; \
-	$(foreach outline,$(OUTLINES),step pin-same-$(outline) checks/pin_compare --same build/$(outline)/final/$(TOP).def \
-	    build/$(outline)-1.3/final/$(TOP).def;) \
-	$(foreach release,$(RELEASES),$(foreach outline,$(OUTLINES), \
-	    step scan-shift-$(outline)-$(release) $(MAKE) OUTLINE=$(outline) RELEASE=$(release) scan-shift CHECK_STAGE=final; \
-	    step reset-xcheck-$(outline)-$(release) $(MAKE) OUTLINE=$(outline) RELEASE=$(release) reset-xcheck CHECK_STAGE=final; \
-	    step floorplan-$(outline)-$(release) checks/floorplan_check --def $(call release_build,$(outline),$(release))/final/$(TOP).def \
+	$(foreach outline,$(OUTLINES),step signoff-$(outline) \
+	    signoff run $(call signoff_config,$(outline)) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS);) \
+	step equiv-outlines $(MAKE) equiv-outlines; \
+	step pin-compare $(MAKE) pin-compare PIN_STAGE=final; \
+	$(foreach outline,$(OUTLINES), \
+	    step lef-compare-$(outline) $(MAKE) OUTLINE=$(outline) lef-compare; \
+	    step lef-compare-fault-$(outline) $(MAKE) OUTLINE=$(outline) lef-compare-fault; \
+	    step scan-shift-$(outline) $(MAKE) OUTLINE=$(outline) scan-shift CHECK_STAGE=final; \
+	    step reset-xcheck-$(outline) $(MAKE) OUTLINE=$(outline) reset-xcheck CHECK_STAGE=final; \
+	    step floorplan-$(outline) checks/floorplan_check --def build/$(outline)/final/$(TOP).def \
 	        --settings flow/settings.tcl --outline-settings flow/outline_$(outline).tcl \
 	        --narrow-settings flow/outline_narrow.tcl --outline $(outline) \
-	        --netlist $(call release_build,$(outline),$(release))/final/$(TOP).v; \
-	    step spare-check-$(outline)-$(release) $(MAKE) OUTLINE=$(outline) RELEASE=$(release) spare-check; \
-	    step lef-keepout-$(outline)-$(release) $(MAKE) OUTLINE=$(outline) RELEASE=$(release) lef-keepout; \
-	    step overflow-$(outline)-$(release) $(MAKE) OUTLINE=$(outline) RELEASE=$(release) overflow-check;)) \
+	        --netlist build/$(outline)/final/$(TOP).v; \
+	    step spare-check-$(outline) $(MAKE) OUTLINE=$(outline) spare-check; \
+	    step lef-keepout-$(outline) $(MAKE) OUTLINE=$(outline) lef-keepout; \
+	    step overflow-$(outline) $(MAKE) OUTLINE=$(outline) overflow-check;) \
 	exit $$failed
 
 # CI
@@ -260,9 +254,6 @@ ci:
 	@failed=0; \
 	step() { name=$$1; shift; if "$$@"; then echo "STEP PASS $$name"; else echo "STEP FAIL $$name"; failed=1; fi; }; \
 	step function signoff run signoff/akialoa_ctr.toml --only lock,design,bench,coverage,mutants -j $(CHECK_THREADS) --out build/signoff/ci-function; \
-	step eco-source $(MAKE) eco-source; \
-	step function-1.3 signoff run signoff/akialoa_ctr_eco.toml --only lock,design,bench,coverage,mutants -j $(CHECK_THREADS) \
-	    --out build/signoff/ci-function-1.3; \
 	step place $(MAKE) OUTLINE=base place-ci; \
 	step equivalence env THREADS=$(CHECK_THREADS) $(EQUIV_RUN) $(CI_NETLIST).v $(BASE)/equiv $(BASE)/synth/stages; \
 	step early signoff run signoff/akialoa_ctr.toml --early $(CI_NETLIST).def -j $(CHECK_THREADS) --out build/signoff/ci-early; \

@@ -44,8 +44,8 @@ $(VIEWS)/spares.csv: $(VIEW_DB) flow/spare_table.py
 	@mkdir -p $(@D)
 	flow/spare_table.py $(BUILD)/final/$(TOP).def --outline $(OUTLINE) --output $@
 
-# The fingerprint of the final DEF: cells, masters, places, orientations and wires. Release 1.3
-# starts only from a 1.2 database whose fingerprint equals the committed one.
+# The fingerprint of the final DEF: cells, masters, places, orientations and wires. A metal-only
+# change starts only from a database whose fingerprint equals the committed one.
 $(VIEWS)/fingerprint.txt: $(VIEW_DB) flow/fingerprint.py
 	@mkdir -p $(@D)
 	flow/fingerprint.py $(BUILD)/final/$(TOP).def --output $@
@@ -55,12 +55,11 @@ views: $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEW_SPEFS) $
     $(VIEWS)/fingerprint.txt $(VIEWS_EXTRA)
 
 # COMMITTED VIEWS
-# The abstract, the timing models, the spare tables and the fingerprint are kept in views/OUTLINE
-# for release 1.2 and views/OUTLINE-1.3 for release 1.3, where sign-off's rebuilt check compares
-# them with the ones just built.
-# Release 1.3 keeps no abstract of its own: its configurations hold the built one to 1.2's.
+# The abstract, the timing models, the spare tables and the fingerprint are kept in views/OUTLINE,
+# where sign-off's rebuilt check compares them with the ones just built. Release 1.3's abstract
+# stays in views/OUTLINE-1.3 as the reference of the abstract comparison, and nothing writes there.
 COMMITTED_VIEWS := views/$(notdir $(BUILD))
-views-commit: $(if $(filter 1.2,$(RELEASE)),$(VIEWS)/$(TOP).lef) $(VIEW_LIBS) $(VIEWS)/spares.csv $(VIEWS)/fingerprint.txt \
+views-commit: $(VIEWS)/$(TOP).lef $(VIEW_LIBS) $(VIEWS)/spares.csv $(VIEWS)/fingerprint.txt \
     $(VIEWS_EXTRA)
 	@mkdir -p $(COMMITTED_VIEWS)
 	cp $^ $(COMMITTED_VIEWS)/
