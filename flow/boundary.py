@@ -32,6 +32,16 @@ def commands(path):
     return found
 
 
+def numbers_set(path):
+    # variables that the constraints set to a plain number
+    found = {}
+    for line in open(path):
+        match = re.fullmatch(r"\s*set\s+(\w+)\s+([0-9.]+)\s*", line.rstrip("\n"))
+        if match:
+            found[match.group(1)] = match.group(2)
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description="Lists the constraints' exceptions at the ports.")
     parser.add_argument("--mode", nargs=2, action="append", metavar=("NAME", "SDC"), required=True)
@@ -47,11 +57,13 @@ def main():
     for name, sdc in arguments.mode:
         lines += ["", "# %s" % name.upper()]
         count = 0
+        values = numbers_set(sdc)
         for command, comment in commands(sdc):
             word = command.split()[0]
             held = word == "set_case_analysis" and "get_ports" in command
             if not held and not (word in EXCEPTIONS and ON_PORTS.search(command)):
                 continue
+            command = re.sub(r"\$(\w+)", lambda match: values.get(match.group(1), match.group(0)), command)
             if "$" in command:
                 sys.exit("boundary: %s: '%s' names a variable, which this list cannot resolve" % (sdc, command))
             if not comment:
