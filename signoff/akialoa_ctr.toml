@@ -16,7 +16,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 # window holds for every netlist. Outside it the run writes the map, waits for the lanes to drain
 # and reads registers, with the lanes idle.
 [power]
-workload = "test=workload +period_ns=6.2375"
+workload = "test=workload,period_ns=6.2375"
 from_ns = 5954
 to_ns = 14937
 

@@ -25,6 +25,6 @@ sdc = ["constraints/func.sdc"]
 vars = { core_period = "7.1286" }
 
 [power]
-workload = "test=workload +period_ns=7.1286"
+workload = "test=workload,period_ns=7.1286"
 from_ns = 6475
 to_ns = 16598
