@@ -17,7 +17,12 @@ R13 to R20, and of runs r13 to r18 for P1 to P5 and R21 to R27. Release 1.1 was
 read again as production base layers (L1 to L4), and the plan of release 1.2 was
 reviewed against it (Q1 to Q4); their results are those of runs r19 to r22.
 The plan of release 1.3, a metal-only change on the spares of 1.2, was reviewed
-the same way (E1 to E4); their results are those of runs r30 and r31.
+the same way (E1 to E4); their results are those of runs r30 and r31. The plan
+of release 1.4, both outlines laid out again to close at 6.2375 ns, was reviewed
+against the released 1.3, the locked bench and model and the SRAM's Liberty
+(G1 to G5); their results are those of runs r33 to r35. The rows of E1 to E4
+name the targets of commit 9ee5e7c; from release 1.4 on the metal change is
+made with ``RELEASE=metal`` and proved with ``make equiv-outlines-metal``.
 
 .. list-table::
    :header-rows: 1
@@ -429,6 +434,70 @@ the same way (E1 to E4); their results are those of runs r30 and r31.
      - passes on both 1.3 layouts; fails without the table and on a table
        with one connection moved (r31)
 
+   * - G1
+     - The locked model writes each crossing at edge 7 and times every
+       ``out_valid``, so a register added in S1 to S6 or in the readout fails
+       every run that writes a crossing, while 1.3's layouts timed at 6.2375 ns
+       miss by 0.344 ns (base) and 0.107 ns (narrow).
+     - high
+     - No register is added. The paths close by placement, repair and the
+       SRAM clock lead: every read register and its pair select are placed
+       at their DOUT pins in the channel by the floorplan. The RTL is 1.3's.
+     - the locked bench on the RTL and both final netlists;
+       ``make equiv-release RELEASE_REF=9ee5e7c``
+     - setup +0.658 and +0.574 ns at 6.2375 ns (r34); bench and gatesim pass,
+       write latency 7 (r35); the RTL proved equal to 1.3's patched RTL
+   * - G2
+     - 319 of 360 pin entries of the abstract carry antenna figures from the
+       routing, so a new layout fails sign-off's rebuilt check against 1.3's
+       LEF by construction, and ``make views-commit`` would overwrite the
+       reference.
+     - high
+     - ``checks/lef_compare`` holds the built LEF to 1.3's in size, pins,
+       directions, uses, layers and rectangles, obstructions and supply
+       pins, and skips only ANTENNA statements. 1.3's LEF stays in
+       ``views/<outline>-1.3``, which nothing writes, and 1.4's is the view
+       in ``views/<outline>``.
+     - ``make lef-compare`` and ``lef-compare-fault`` in ``make signoff``
+     - both 1.4 abstracts equal 1.3's but for their antenna figures; a copy
+       with ``out_data[5]`` moved 3 um fails on its pin geometry (r35)
+   * - G3
+     - The power window of 6,475 to 16,598 ns was found at 7.1286 ns, and at
+       6.2375 ns about 1,250 ns of it falls in the drain and idle, so power
+       under-reads.
+     - medium
+     - The window is found again with ``flow/capture_duty.py`` on the
+       workload at 6.2375 ns (5,954.2 to 14,936.9 ns, 1,441 edges) and stated
+       in both configurations. The 140.28 MHz figure comes from the power
+       check alone with the constraints, workload and window at 7.1286 ns
+       (``signoff/akialoa_ctr_operating.toml``).
+     - ``make capture-duty``, the configurations' power check,
+       ``make power-operating``
+     - the power figures of r35 at both clocks
+   * - G4
+     - The locked ceiling of 64,000 synthesised cells does not bound the
+       growth of the layout, which the faster clock's sizing and buffering
+       may bring past the utilization that the outlines allow.
+     - medium
+     - A standard-cell area budget at the final stage, 927,600 um2 (base)
+       and 918,700 um2 (narrow), is the floorplan check's item
+       ``cell_area``, and every run reports the area.
+     - ``checks/floorplan_check`` in ``make signoff``,
+       ``make floorplan-area-fault``, the run table
+     - 867,289 and 877,778 um2 (r34); a budget of 1,000 um2 fails the check
+   * - G5
+     - At four times the bunch clock a bunch-locked source gives three data
+       cycles and one idle per crossing, so FRAMING is set in every pair,
+       which the bench at 6.2375 ns never shows.
+     - medium
+     - The specification (Speed grade) and the integration notes state that
+       the screen drives the block's own cadence of six data cycles and one
+       idle per pair at 160.32 MHz, that the bunch-locked cadence sets
+       FRAMING under the unchanged function, and that scan capture at speed
+       is not part of the grade.
+     - the specification and integration notes; the bench's runs at
+       ``+period_ns=6.2375``
+     - the workload and the runs across clocks pass at 6.2375 ns (r35)
 The review also recomputed the number formats, split conservation, sum widths,
 bank skew and port count, crossbar priority, write latency, ping-pong
 addressing and overwrite margin, readout schedule and lane order, the SRAM read

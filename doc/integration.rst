@@ -8,15 +8,19 @@ the ``narrow`` outline for production. The function, clocking and floorplan are
 in the specification and the ports and registers in the interface document.
 These notes give what the chip needs to place, supply, time and fill the block.
 
-Figures name the run that made them. Run r24 built both outlines of release
-1.2 and their views from commit c950569, and the figures of these notes come
-from it. Run r27 built the signed-off release from commit 7b79039, whose ECO
-stage adds 8 Metal2 patches at SRAM pins of the narrow outline; its views are
-the same files as r24's and its sign-off figures the same. The release 1.1 figures (run r16, commit 6703805) and the release 1.0 figures
-(run r08, commit 673ff91) are kept only where a table compares them.
-An earlier layout (run r04), before the SRAM channels were widened from 50 to
-60 um and the gap between the SRAM columns from 150 to 210 um, is not the one
-delivered.
+Figures name the run that made them. Release 1.4 lays out both outlines again
+from commit 149c8bd, so that they close with ``core_clk`` at 6.2375 ns
+(160.32 MHz) and keep the function of release 1.3. Run r34 timed both layouts
+with sign-off at that period. Run r35 read their views for the clock, port and
+fill figures of these notes and wrote the generated tables. Release 1.3 is a
+metal-only change of release 1.2, so its clock insertion, port timing, pins and
+abstract geometry are those of run r24 (commit c950569), and its sign-off
+figures those of run r31. These notes give the figures of earlier releases
+only where they compare them with 1.4, or where a figure was not measured
+again for 1.4.
+
+The head of main builds only release 1.4. Releases 1.2 and 1.3 build at commit
+9ee5e7c, together with their views and the integration notes that cover them.
 
 Views
 =====
@@ -69,7 +73,7 @@ clock arrival lies nearest the mean at every corner (``-reference_pin``). The
 views name the port driver by its cell alone and refer to no file. The make rule
 fails if a view sources a file or names the installation.
 
-.. list-table:: Reference registers of the SDC views (r24)
+.. list-table:: Reference registers of the SDC views (r35)
    :header-rows: 1
 
    * - outline
@@ -77,16 +81,19 @@ fails if a view sources a file or names the installation.
      - reference register clock pin
    * - base
      - ``core_clk``
-     - ``registers.drop_counters[5].count[11]$_DFF_PP0_/CLK``
+     - ``banks[1].accum.towers[1].sum[18]$_DFF_PP0_/CLK``
    * - base
      - ``apb_clk``
-     - ``registers.apb_prdata[15]$_DFF_PP0_/CLK``
+     - ``registers.held_data[10]$_DFFE_PP_/CLK``
    * - narrow
      - ``core_clk``
-     - ``banks[0].accum.towers[0].sum[13]$_DFF_PP0_/CLK``
+     - ``lanes[0].lane_out.out_data[3]$_DFF_PP0_/CLK``
    * - narrow
      - ``apb_clk``
-     - ``registers.state[1]$_DFFE_PP0P_/CLK``
+     - ``registers.apb_prdata[13]$_DFF_PP0_/CLK``
+
+The ``func`` and ``shift`` views of an outline name the same registers. The
+``func`` view times ``core_clk`` at the speed grade's period of 6.2375 ns.
 
 Each Liberty view comes from a session that holds only its own corner's
 libraries and parasitics, and is written from the ``func`` view without the port
@@ -94,17 +101,19 @@ drivers. The timing models carry no path exception at the ports. These are
 listed, each with its reason, in ``akialoa_ctr_boundary.sdc`` and under Boundary
 exceptions below.
 
-Read back on the views alone, the functional timing of the base is +0.505 ns of
-setup slack at the slow corner and +0.110 ns of hold slack at the fast corner.
-The narrow outline gives +0.695 ns and +0.107 ns (both r24). Sign-off's own
-extraction gives +0.547 ns and +0.101 ns in the base outline and +0.784 ns and
-+0.113 ns in the narrow one (run r24).
+Read back on the views alone at 6.2375 ns, the functional timing of the base is
++0.443 ns of setup slack at the slow corner and +0.094 ns of hold slack at the
+fast corner. The narrow outline gives +0.436 ns and +0.111 ns (both r35).
+Sign-off's own extraction gives +0.658 ns and +0.103 ns in the base outline and
++0.574 ns and +0.096 ns in the narrow one (run r34).
 
 The LEF and the three Liberty views of each outline are also kept in the
 repository, in ``views/base`` and ``views/narrow``. ``make OUTLINE=<outline>
 views-commit`` copies them there, and sign-off's rebuilt check compares them
 with the views just built. Each file says in its first line that it is
-generated and by which make target.
+generated and by which make target. Release 1.3's abstract of each outline
+stays in ``views/base-1.3`` and ``views/narrow-1.3`` as the reference of
+``checks/lef_compare`` (see Release 1.4), and nothing writes there.
 
 Outline
 =======
@@ -125,19 +134,20 @@ Outline
      - 540 x 385 at the south-west corner
      - the same
    * - standard cells without fill and decap (um2)
-     - 868,281
-     - 875,408
+     - 867,289
+     - 877,778
    * - SRAMs (um2)
      - 807,826
      - 807,826
    * - utilization, keep-out excluded
-     - 41.52%
-     - 47.82%
+     - 41.51%
+     - 47.90%
    * - utilization over the whole core
-     - 39.58%
-     - 45.27%
+     - 39.57%
+     - 45.35%
 
-Cell areas are sign-off's and utilization the flow's (both run r24). Utilization is the area of the standard cells
+Cell areas and utilization are the flow's, at the final stage of the layouts
+that run r34 timed. Utilization is the area of the standard cells
 (without fill and decap) and the SRAMs over the core area less the keep-out,
 which takes 198,010 um2 of the core. The narrow outline gives the DAQ readout
 buffer to the north a full-width strip of 210 um from our north edge. It is laid
@@ -229,29 +239,32 @@ chip's grid down to the straps.
 
    * - outline
      - block's share
-     - measured drop
-     - power
-     - run
+     - measured drop, release 1.3 (r31)
+     - measured drop, release 1.4
    * - base
      - 1.5% (18 mV)
      - 0.130% (1.56 mV)
-     - 41.19 mW, workload traffic
-     - r24
+     - 0.129% (1.54 mV) at 46.23 mW (r35)
    * - narrow
      - 1.5% (18 mV)
      - 0.188% (2.25 mV)
-     - 41.40 mW, workload traffic
-     - r24
+     - 0.219% (2.62 mV) at 47.27 mW (r35)
 
 Sign-off computes the drop with ideal supplies on the TopMetal1 pins (16 shapes
 of VDD and 17 of VSS in the base outline), at the power of its simulated
-workload at the signed-off period. From release 1.1 that power is taken over
-the workload's traffic, from 6,475 to 16,598 ns of the run, where every lane is
-valid. Over the whole run, map writes and register reads included, release 1.1
-drew 24.13 mW (base) and 24.02 mW (narrow) at the typical corner (run r16); this
-was not measured again for release 1.2. The spare cells draw 0.666 mW of each
-outline's power in the traffic window (r24), since their flip-flops and gates
-are clocked in every mode.
+workload at the signed-off period of 6.2375 ns. That power is taken over the
+workload's traffic, where every lane is valid. The window is in ns, so it
+depends on the period. ``flow/capture_duty.py`` finds it from 5,954.2 to
+14,936.9 ns on the workload run at 6.2375 ns, which is 1,441 ``core_clk``
+edges, and from 6,475.8 to 16,597.5 ns on the run at 7.1286 ns. The power of
+release 1.4 at both clocks is given under Release 1.4.
+
+Over the whole run, map writes and register reads included, release 1.1 drew
+24.13 mW (base) and 24.02 mW (narrow) at the typical corner (run r16). This was
+not measured again for release 1.2 or later. The spare cells drew 0.666 mW of
+each outline's power in the traffic window of release 1.2 (run r24), since
+their flip-flops and gates are clocked in every mode. This was not measured
+again for release 1.4.
 
 Clocks
 ======
@@ -275,90 +288,92 @@ the latest less the earliest flip-flop.
    * - base
      - ``core_clk``
      - slow
-     - 1.924
-     - 1.845
-     - 2.040
+     - 2.143
+     - 2.072
+     - 2.268
      - 0.195
    * - base
      - ``core_clk``
      - typical
-     - 1.210
-     - 1.150
-     - 1.290
-     - 0.140
+     - 1.324
+     - 1.273
+     - 1.428
+     - 0.155
    * - base
      - ``core_clk``
      - fast
-     - 0.804
-     - 0.754
-     - 0.863
-     - 0.109
+     - 0.859
+     - 0.819
+     - 0.948
+     - 0.129
    * - base
+     - ``apb_clk``
+     - slow
+     - 0.567
+     - 0.560
+     - 0.580
+     - 0.021
+   * - base
+     - ``apb_clk``
+     - typical
+     - 0.349
+     - 0.345
+     - 0.358
+     - 0.013
+   * - base
+     - ``apb_clk``
+     - fast
+     - 0.226
+     - 0.223
+     - 0.232
+     - 0.010
+   * - narrow
+     - ``core_clk``
+     - slow
+     - 2.108
+     - 2.022
+     - 2.215
+     - 0.193
+   * - narrow
+     - ``core_clk``
+     - typical
+     - 1.316
+     - 1.259
+     - 1.397
+     - 0.137
+   * - narrow
+     - ``core_clk``
+     - fast
+     - 0.863
+     - 0.823
+     - 0.933
+     - 0.109
+   * - narrow
      - ``apb_clk``
      - slow
      - 0.595
-     - 0.587
-     - 0.611
-     - 0.024
-   * - base
+     - 0.586
+     - 0.614
+     - 0.028
+   * - narrow
      - ``apb_clk``
      - typical
-     - 0.366
-     - 0.361
-     - 0.380
-     - 0.020
-   * - base
+     - 0.368
+     - 0.364
+     - 0.376
+     - 0.012
+   * - narrow
      - ``apb_clk``
      - fast
+     - 0.237
      - 0.234
-     - 0.226
-     - 0.249
-     - 0.023
-   * - narrow
-     - ``core_clk``
-     - slow
-     - 2.137
-     - 2.061
-     - 2.252
-     - 0.191
-   * - narrow
-     - ``core_clk``
-     - typical
-     - 1.329
-     - 1.278
-     - 1.413
-     - 0.135
-   * - narrow
-     - ``core_clk``
-     - fast
-     - 0.872
-     - 0.836
-     - 0.934
-     - 0.098
-   * - narrow
-     - ``apb_clk``
-     - slow
-     - 0.851
-     - 0.847
-     - 0.854
-     - 0.007
-   * - narrow
-     - ``apb_clk``
-     - typical
-     - 0.525
-     - 0.522
-     - 0.526
-     - 0.004
-   * - narrow
-     - ``apb_clk``
-     - fast
-     - 0.343
-     - 0.342
-     - 0.345
-     - 0.003
+     - 0.240
+     - 0.006
 
-Figures of run r24. Both outlines have 6,232 flip-flops on ``core_clk``, 60 of
-them spare, and 73 on ``apb_clk``.
+Figures of run r35. Both outlines have 6,233 flip-flops on ``core_clk``, 60 of
+them spare, and 73 on ``apb_clk``. Release 1.3's OVERRUN_IRQ_ENABLE register,
+a spare flip-flop in 1.3, is a flip-flop of the netlist in 1.4, so no spare
+flip-flop is used.
 
 The sixteen SRAM clock pins are clocked ahead of the flip-flops, as planned, so
 that the read path gains time and the hold at the SRAM inputs is eased.
@@ -373,36 +388,40 @@ that the read path gains time and the hold at the SRAM inputs is eased.
      - ahead of the flip-flops' mean (ns)
    * - base
      - slow
-     - 1.207 to 1.339
-     - 0.131
-     - 0.586 to 0.717
+     - 1.209 to 1.299
+     - 0.091
+     - 0.843 to 0.934
    * - base
      - typical
-     - 0.771 to 0.851
-     - 0.079
-     - 0.359 to 0.439
+     - 0.750 to 0.810
+     - 0.060
+     - 0.513 to 0.574
    * - base
      - fast
-     - 0.523 to 0.574
-     - 0.052
-     - 0.229 to 0.281
+     - 0.490 to 0.537
+     - 0.047
+     - 0.322 to 0.369
    * - narrow
      - slow
-     - 1.346 to 1.505
-     - 0.159
-     - 0.632 to 0.791
+     - 1.191 to 1.291
+     - 0.100
+     - 0.817 to 0.917
    * - narrow
      - typical
-     - 0.843 to 0.944
-     - 0.101
-     - 0.384 to 0.486
+     - 0.758 to 0.825
+     - 0.068
+     - 0.491 to 0.558
    * - narrow
      - fast
-     - 0.555 to 0.627
-     - 0.072
-     - 0.245 to 0.317
+     - 0.507 to 0.556
+     - 0.049
+     - 0.306 to 0.356
 
-Figures of run r24.
+Figures of run r35. These leads are taken between mean arrivals. The
+specification (Speed grade) takes the lead with the 5% OCV on both clock paths,
+and sign-off then puts it at 0.69 to 0.80 ns at the slow corner in the base
+outline (run r34). The worst SRAM read path has +0.728 ns of setup slack in the
+base and +0.702 ns in the narrow outline at 6.2375 ns (r34).
 
 Port timing
 ===========
@@ -432,23 +451,23 @@ earliest time.
    * - base
      - ``in_*``
      - 2.85 ns, ``core_clk``
-     - 7.451 / 7.320 / 7.230
-     - 1.301 / 0.855 / 0.594
+     - 6.506 / 6.354 / 6.232
+     - 1.337 / 0.848 / 0.564
    * - base
      - APB inputs
      - 10 ns, ``apb_clk``
-     - 17.691 / 18.499 / 18.954
-     - 0.214 / 0.148 / 0.098
+     - 17.565 / 18.413 / 18.913
+     - 0.184 / 0.136 / 0.099
    * - narrow
      - ``in_*``
      - 2.85 ns, ``core_clk``
-     - 6.930 / 6.953 / 6.946
-     - 0.991 / 0.642 / 0.440
+     - 6.228 / 6.216 / 6.198
+     - 1.450 / 0.923 / 0.622
    * - narrow
      - APB inputs
      - 10 ns, ``apb_clk``
-     - 16.056 / 17.627 / 18.473
-     - 0.223 / 0.170 / 0.143
+     - 17.458 / 18.394 / 18.904
+     - 0.202 / 0.150 / 0.108
 
 .. list-table:: Outputs, ns after the edge at the clock pin (slow / typical / fast)
    :header-rows: 1
@@ -461,122 +480,35 @@ earliest time.
    * - base
      - ``out_*``, ``status_*``
      - 3.2 ns, ``core_clk``
-     - 4.253 / 2.561 / 1.701
-     - 2.954 / 1.846 / 1.227
+     - 3.828 / 2.321 / 1.478
+     - 2.752 / 1.683 / 1.084
    * - base
      - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq_conflict``
      - 10 ns, ``apb_clk``
-     - 3.443 / 2.011 / 1.220
-     - 1.061 / 0.652 / 0.421
+     - 2.902 / 1.712 / 1.040
+     - 1.046 / 0.642 / 0.417
    * - narrow
      - ``out_*``, ``status_*``
      - 3.2 ns, ``core_clk``
-     - 4.273 / 2.593 / 1.647
-     - 2.839 / 1.752 / 1.142
+     - 3.836 / 2.337 / 1.485
+     - 2.887 / 1.784 / 1.159
    * - narrow
      - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq_conflict``
      - 10 ns, ``apb_clk``
-     - 3.634 / 2.141 / 1.298
-     - 1.727 / 1.039 / 0.665
+     - 2.856 / 1.690 / 1.028
+     - 1.078 / 0.663 / 0.428
 
-Figures of run r24. Against the budgets, the least setup slack at a port is
-1.361 ns in the base and 1.499 ns in the narrow outline, both at the lane outputs
-at the slow corner. The least hold slack is 0.117 ns in the base and 0.179 ns in
-the narrow outline, both at the APB inputs at the fast corner.
+Figures of run r35, with ``core_clk`` at 6.2375 ns. The latest arrival of the
+lane inputs counts to the next edge, so it lies 0.891 ns later when the chip
+times the block at its operating period of 7.1286 ns. The other figures do not
+depend on the period. Against the budgets, the least setup slack at a port is
+1.046 ns in the base and 1.020 ns in the narrow outline, both at the lane
+outputs at the slow corner. The least hold slack is 0.111 ns in the base and
+0.114 ns in the narrow outline, both at the APB inputs at the fast corner.
 
 In the ``shift`` mode every port but ``scan_mode`` has a 10 ns input or output
 budget on its 20 ns clock, and ``scan_en`` is timed with it. The shift view gives
 these, and the Liberty views do not cover that mode.
-
-Changes from release 1.1
-------------------------
-
-The table compares the clock and port figures of release 1.1 (run r16) with
-those of release 1.2 (run r24), and gives release 1.0's (run r08) beside them.
-The lane inputs are ``in_*`` and the lane outputs ``out_*`` and ``status_*``.
-
-.. list-table:: Release 1.1 -> release 1.2 (difference), and release 1.0, ns
-   :header-rows: 1
-
-   * - outline
-     - corner
-     - ``core_clk`` mean insertion delay
-     - lane input earliest arrival
-     - lane input latest arrival
-     - lane output valid after
-     - lane output held until
-     - APB output held until
-   * - base
-     - slow
-     - 1.732 -> 1.924 (+0.192), 1.0 1.877
-     - 1.039 -> 1.301 (+0.262), 1.0 1.260
-     - 7.260 -> 7.451 (+0.191), 1.0 7.355
-     - 3.671 -> 4.253 (+0.582), 1.0 3.748
-     - 2.126 -> 2.954 (+0.828), 1.0 2.465
-     - 1.033 -> 1.061 (+0.028), 1.0 1.054
-   * - base
-     - typical
-     - 1.090 -> 1.210 (+0.120), 1.0 1.152
-     - 0.681 -> 0.855 (+0.174), 1.0 0.800
-     - 7.168 -> 7.320 (+0.152), 1.0 7.222
-     - 2.238 -> 2.561 (+0.323), 1.0 2.254
-     - 1.330 -> 1.846 (+0.516), 1.0 1.505
-     - 0.640 -> 0.652 (+0.012), 1.0 0.652
-   * - base
-     - fast
-     - 0.728 -> 0.804 (+0.076), 1.0 0.741
-     - 0.473 -> 0.594 (+0.121), 1.0 0.549
-     - 7.095 -> 7.230 (+0.135), 1.0 7.159
-     - 1.428 -> 1.701 (+0.273), 1.0 1.414
-     - 0.884 -> 1.227 (+0.343), 1.0 0.971
-     - 0.418 -> 0.421 (+0.003), 1.0 0.425
-   * - narrow
-     - slow
-     - 1.810 -> 2.137 (+0.327), 1.0 1.893
-     - 0.987 -> 0.991 (+0.004), 1.0 1.385
-     - 7.247 -> 6.930 (-0.317), 1.0 7.242
-     - 3.710 -> 4.273 (+0.563), 1.0 3.798
-     - 2.216 -> 2.839 (+0.623), 1.0 2.385
-     - 1.338 -> 1.727 (+0.389), 1.0 1.230
-   * - narrow
-     - typical
-     - 1.122 -> 1.329 (+0.207), 1.0 1.178
-     - 0.642 -> 0.642 (+0.000), 1.0 0.876
-     - 7.127 -> 6.953 (-0.174), 1.0 7.175
-     - 2.241 -> 2.593 (+0.352), 1.0 2.313
-     - 1.364 -> 1.752 (+0.388), 1.0 1.491
-     - 0.823 -> 1.039 (+0.216), 1.0 0.756
-   * - narrow
-     - fast
-     - 0.730 -> 0.872 (+0.142), 1.0 0.769
-     - 0.439 -> 0.440 (+0.001), 1.0 0.602
-     - 7.057 -> 6.946 (-0.111), 1.0 7.143
-     - 1.410 -> 1.647 (+0.237), 1.0 1.465
-     - 0.899 -> 1.142 (+0.243), 1.0 0.969
-     - 0.537 -> 0.665 (+0.128), 1.0 0.485
-
-The chip must re-time every move over 0.1 ns with the release 1.2 views. These
-moves are:
-
-- The mean insertion delay of ``core_clk`` rose in the base by 0.192 and
-  0.120 ns at the slow and typical corners, and in the narrow outline by 0.327,
-  0.207 and 0.142 ns at the slow, typical and fast corners: the balanced tree
-  delays its early branches to its latest ones.
-- In the base, the lane inputs' earliest arrival is 0.262, 0.174 and 0.121 ns
-  later at the slow, typical and fast corners, which tightens the chip's hold
-  at those inputs by as much, and their latest arrival is 0.191, 0.152 and
-  0.135 ns later. In the narrow outline the lane inputs' latest arrival is
-  0.317, 0.174 and 0.111 ns earlier, which tightens the chip's setup at those
-  inputs by as much.
-- The lane outputs are valid later: 0.582, 0.323 and 0.273 ns at the slow,
-  typical and fast corners in the base, and 0.563, 0.352 and 0.237 ns in the
-  narrow outline.
-- The lane outputs hold their value longer: 0.828, 0.516 and 0.343 ns in the
-  base and 0.623, 0.388 and 0.243 ns in the narrow outline. Their held-until
-  time is above release 1.0's at every corner of both outlines, so the hold
-  margin that release 1.1 took from the chip is back, with 0.17 to 0.49 ns more.
-- The narrow outline's APB outputs hold 0.389, 0.216 and 0.128 ns longer at
-  the slow, typical and fast corners.
 
 Boundary exceptions
 ===================
@@ -600,7 +532,7 @@ the block instance's pins, in the ``func`` mode unless stated.
      - scan shift is its own mode, so every flip-flop takes its functional input
        and every clock gate follows its functional enable
    * - func
-     - ``set_max_delay 7.1286 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]``
+     - ``set_max_delay 6.2375 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]``
      - both resets are asserted asynchronously and reach only the clears of
        their reset synchronisers (``core_rst_n`` also the one on the APB side),
        which take care of the release. The bound keeps the pin-to-clear wiring
@@ -617,9 +549,9 @@ the block instance's pins, in the ``func`` mode unless stated.
      - the tester keeps scan mode on for the whole test, so the resets come
        straight from their pins
 
-Inside the block the reset pins reach their clears within 1.020 ns at the slow
-corner in the base and 0.797 ns in the narrow outline, against the bound of one
-``core_clk`` period (r24). The clock crossings inside the block carry their own
+Inside the block the reset pins reach their clears within 1.433 ns at the slow
+corner in the base and 0.999 ns in the narrow outline, against the bound of one
+``core_clk`` period of 6.2375 ns (r35). The clock crossings inside the block carry their own
 bounds and need nothing at the chip.
 
 Resets
@@ -641,9 +573,9 @@ by ``apb_clk``, and no chain crosses between the clocks. In scan shift both
 clocks run at 50 MHz with ``scan_mode`` held at 1. ``scan_en`` also drives the
 test enable of every clock gate. In ``scan_mode`` the resets come straight from
 their pins. The chain lengths of each outline are listed under Generated
-tables. Both outlines have 566 flip-flops in each of chains 0, 2, 4, 6 and 8,
-567 in each of chains 1, 3, 5, 7, 9 and 10, and 73 in chain 11 (r24). The 60
-spare flip-flops are on the ``core_clk`` chains.
+tables. Both outlines have 566 flip-flops in each of chains 0, 5 and 8, 567 in
+each of chains 1, 4, 6, 7, 9 and 10, 565 in chain 2, 568 in chain 3 and 73 in
+chain 11 (r35). The 60 spare flip-flops are on the ``core_clk`` chains.
 
 Spare cells
 ===========
@@ -703,70 +635,381 @@ that band beside a pin of the same net leaves a Metal2 notch that the router
 does not see; the ECO stage's patch step (``flow/sram_notches.tcl``) fills such
 gaps and must run after the route of a metal-only change too.
 
-Release 1.3
+Release 1.4
 ===========
 
-Release 1.3 is a metal-only change of both outlines of release 1.2 (release
-notes of 1.3, runs r29 to r31). Every cell, its place and orientation, the fill,
-the pins, the outline, the clock tree and every shape from Via4 up are those of
-1.2, so the chip reuses 1.2's base-layer masks and its Metal5 and TopMetal1
-masks. Only the masks of Metal1 to Metal4 and Via1 to Via3 change.
+Release 1.4 is a speed grade of release 1.3. Both outlines are laid out again,
+as new base layers, so that they close at the slow corner with ``core_clk`` at
+6.2375 ns (160.32 MHz), four times the bunch clock. The chip's production test
+screens every part at that clock, so each part shipped keeps about 14% of
+frequency margin at its 140.28 MHz operating clock. This is a new layout and
+not a metal change, so every mask of the block changes.
 
-For the firmware:
-
-- CTRL[2] OVERRUN_IRQ_ENABLE is new, read and write, written with byte lane 0
-  and cleared by the core reset.
-- ``irq_conflict`` is high while CONFLICT and IRQ_ENABLE are both 1, or OVERRUN
-  and OVERRUN_IRQ_ENABLE are both 1. With CTRL[2] at 0 it behaves as in 1.2.
-- PARAM[7:4] METAL_REVISION reads 1 (0 in 1.2): PARAM reads 0x14 in 1.3 and
-  0x04 in 1.2, which tells the two apart.
-
-For the chip:
-
-- The abstract of each outline is the same file as 1.2's (sign-off's rebuilt
-  check holds the built 1.3 abstract to ``views/<outline>/akialoa_ctr.lef``).
-- The pins, their shapes and layers, the supplies and the keep-out are
-  unchanged (``checks/pin_compare --same`` on 1.2 and 1.3 of each outline).
-- The timing models of 1.3 are in ``views/<outline>-1.3``. Against 1.2, no
-  table of any arc moved by more than 0.02 ns but the setup constraint of
-  ``apb_pwdata[2]`` at the slow corner, which rises by 0.034 ns (rise) and
-  0.025 ns (fall) in the base outline and by 0.034 and 0.032 ns in the narrow
-  (``flow/liberty_moves.py``). The typical and fast views moved by at most
-  0.019 ns. The chip need re-time nothing else.
-- The SPEF, netlist and GDS views change with the new wires. The SDC views of
-  the base outline are those of 1.2. In the narrow outline's SDC views the
-  ``apb_clk`` port budgets refer to ``registers.request`` in place of
-  ``registers.state[1]``, the register whose clock arrival now lies nearest the
-  mean; the budgets are otherwise the same.
-
-Each outline uses 12 of its 570 spare cells, listed with their roles and
-connections in ``views/<outline>-1.3/used_spares.csv``:
-
-.. list-table:: Spares used by release 1.3
+.. list-table:: Sign-off slack at 6.2375 ns (r34)
    :header-rows: 1
 
-   * - role
-     - base
-     - narrow
-   * - OVERRUN_IRQ_ENABLE and its load mux
-     - ``spare_0_flop0``, ``spare_0_mux0``
-     - ``spare_6_flop1``, ``spare_6_mux0``
-   * - interrupt term (AOI, inverter)
-     - island 0
-     - island 3
-   * - read data bit 2 (NAND, NOR, 2 inverters)
-     - islands 0 and 3
-     - islands 0 and 3
-   * - read data bit 4 (NAND, NOR, 2 inverters)
-     - island 2
-     - islands 2 and 6
+   * - outline
+     - setup (ns)
+     - hold (ns)
+     - worst SRAM read (ns)
+   * - base
+     - +0.658
+     - +0.103
+     - +0.728
+   * - narrow
+     - +0.574
+     - +0.096
+     - +0.702
 
-The used flop keeps its place in its scan chain, and its reset now comes from
-a leaf of the synchronised core reset tree (``net7057`` in the base outline,
-``net8427`` in the narrow). The remaining 558 spares of each outline keep the
-connections of 1.2, which ``checks/spare_check`` holds together with the table
-of used spares. Islands 0, 2, 3 and 6 have fewer free cells of the used kinds;
-every island keeps its three diodes.
+Screen
+------
+
+The screen is functional, through the ports. The tester drives the block's own
+cadence at 160.32 MHz, six data cycles and one idle cycle per pair of
+crossings, as at the operating clock. A cadence locked to the bunch clock would
+give three data cycles and one idle cycle per crossing at 160.32 MHz. Its first
+idle then comes inside a pair, so the unchanged function sets FRAMING in every
+pair and ``status_error`` is high on every good part, although no frame is
+lost. The screen must therefore not use a bunch-locked cadence. Scan shift
+stays at 50 MHz, and scan capture at speed is not part of the grade.
+
+Function and firmware
+---------------------
+
+The function is release 1.3's, so the firmware facts of 1.3 hold:
+
+- CTRL[2] OVERRUN_IRQ_ENABLE is read and write, written with byte lane 0 and
+  cleared by the core reset.
+- ``irq_conflict`` is high while CONFLICT and IRQ_ENABLE are both 1, or OVERRUN
+  and OVERRUN_IRQ_ENABLE are both 1. With CTRL[2] at 0 it behaves as in 1.2.
+- PARAM reads 0x14 (METAL_REVISION 1), as in 1.3, and 0x04 in 1.2. Software can
+  therefore tell 1.2 from the later releases, but not 1.3 from 1.4.
+
+Abstract
+--------
+
+The outlines, the keep-out, the pins and the abstract geometry are those of
+1.3, which are those of 1.2. ``checks/lef_compare`` holds each outline's 1.4
+abstract (``views/<outline>/akialoa_ctr.lef``) to the committed 1.3 one
+(``views/<outline>-1.3/akialoa_ctr.lef``). They are equal in size, pins (names,
+directions, uses, layers and rectangles), obstructions and supply pins. Only
+the ANTENNA statements differ, because they come from the new routing.
+
+.. list-table:: ANTENNA statements in the abstract (r35)
+   :header-rows: 1
+
+   * - outline
+     - release 1.3
+     - release 1.4
+   * - base
+     - 1,897
+     - 1,792
+   * - narrow
+     - 2,037
+     - 1,960
+
+The chip floorplan therefore takes the block unchanged, but the chip's antenna
+check must read the new figures from the 1.4 abstract. The Liberty, SPEF,
+netlist, SDC and GDS views are all new, and the SDC views refer to new
+reference registers (see Views).
+
+Timing against release 1.3
+--------------------------
+
+The tables compare the clock insertion and the port timing of the 1.4 views
+(run r35, ``core_clk`` at 6.2375 ns) with those of 1.3, which are the figures
+of run r24 at 7.1286 ns. Each figure is defined as under Clocks and Port
+timing. Moves over 0.1 ns are in bold, and the chip must re-time each of them
+with the release 1.4 views.
+
+.. list-table:: Clock insertion delay, release 1.3 -> release 1.4 (difference), ns
+   :header-rows: 1
+
+   * - outline
+     - clock
+     - corner
+     - mean
+     - earliest
+     - latest
+     - spread
+   * - base
+     - ``core_clk``
+     - slow
+     - **1.924 -> 2.143 (+0.219)**
+     - **1.845 -> 2.072 (+0.227)**
+     - **2.040 -> 2.268 (+0.228)**
+     - 0.195 -> 0.195 (+0.000)
+   * - base
+     - ``core_clk``
+     - typical
+     - **1.210 -> 1.324 (+0.114)**
+     - **1.150 -> 1.273 (+0.123)**
+     - **1.290 -> 1.428 (+0.138)**
+     - 0.140 -> 0.155 (+0.015)
+   * - base
+     - ``core_clk``
+     - fast
+     - 0.804 -> 0.859 (+0.055)
+     - 0.754 -> 0.819 (+0.065)
+     - 0.863 -> 0.948 (+0.085)
+     - 0.109 -> 0.129 (+0.020)
+   * - base
+     - ``apb_clk``
+     - slow
+     - 0.595 -> 0.567 (-0.028)
+     - 0.587 -> 0.560 (-0.027)
+     - 0.611 -> 0.580 (-0.031)
+     - 0.024 -> 0.021 (-0.003)
+   * - base
+     - ``apb_clk``
+     - typical
+     - 0.366 -> 0.349 (-0.017)
+     - 0.361 -> 0.345 (-0.016)
+     - 0.380 -> 0.358 (-0.022)
+     - 0.020 -> 0.013 (-0.007)
+   * - base
+     - ``apb_clk``
+     - fast
+     - 0.234 -> 0.226 (-0.008)
+     - 0.226 -> 0.223 (-0.003)
+     - 0.249 -> 0.232 (-0.017)
+     - 0.023 -> 0.010 (-0.013)
+   * - narrow
+     - ``core_clk``
+     - slow
+     - 2.137 -> 2.108 (-0.029)
+     - 2.061 -> 2.022 (-0.039)
+     - 2.252 -> 2.215 (-0.037)
+     - 0.191 -> 0.193 (+0.002)
+   * - narrow
+     - ``core_clk``
+     - typical
+     - 1.329 -> 1.316 (-0.013)
+     - 1.278 -> 1.259 (-0.019)
+     - 1.413 -> 1.397 (-0.016)
+     - 0.135 -> 0.137 (+0.002)
+   * - narrow
+     - ``core_clk``
+     - fast
+     - 0.872 -> 0.863 (-0.009)
+     - 0.836 -> 0.823 (-0.013)
+     - 0.934 -> 0.933 (-0.001)
+     - 0.098 -> 0.109 (+0.011)
+   * - narrow
+     - ``apb_clk``
+     - slow
+     - **0.851 -> 0.595 (-0.256)**
+     - **0.847 -> 0.586 (-0.261)**
+     - **0.854 -> 0.614 (-0.240)**
+     - 0.007 -> 0.028 (+0.021)
+   * - narrow
+     - ``apb_clk``
+     - typical
+     - **0.525 -> 0.368 (-0.157)**
+     - **0.522 -> 0.364 (-0.158)**
+     - **0.526 -> 0.376 (-0.150)**
+     - 0.004 -> 0.012 (+0.008)
+   * - narrow
+     - ``apb_clk``
+     - fast
+     - **0.343 -> 0.237 (-0.106)**
+     - **0.342 -> 0.234 (-0.108)**
+     - **0.345 -> 0.240 (-0.105)**
+     - 0.003 -> 0.006 (+0.003)
+
+.. list-table:: Port timing, release 1.3 -> release 1.4 (difference), ns after the edge at the clock pin
+   :header-rows: 1
+
+   * - outline
+     - ports
+     - figure
+     - slow
+     - typical
+     - fast
+   * - base
+     - ``in_*``
+     - latest arrival
+     - **7.451 -> 6.506 (-0.945)**
+     - **7.320 -> 6.354 (-0.966)**
+     - **7.230 -> 6.232 (-0.998)**
+   * - base
+     - ``in_*``
+     - earliest arrival
+     - 1.301 -> 1.337 (+0.036)
+     - 0.855 -> 0.848 (-0.007)
+     - 0.594 -> 0.564 (-0.030)
+   * - base
+     - APB inputs
+     - latest arrival
+     - **17.691 -> 17.565 (-0.126)**
+     - 18.499 -> 18.413 (-0.086)
+     - 18.954 -> 18.913 (-0.041)
+   * - base
+     - APB inputs
+     - earliest arrival
+     - 0.214 -> 0.184 (-0.030)
+     - 0.148 -> 0.136 (-0.012)
+     - 0.098 -> 0.099 (+0.001)
+   * - base
+     - ``out_*``, ``status_*``
+     - valid after
+     - **4.253 -> 3.828 (-0.425)**
+     - **2.561 -> 2.321 (-0.240)**
+     - **1.701 -> 1.478 (-0.223)**
+   * - base
+     - ``out_*``, ``status_*``
+     - held until
+     - **2.954 -> 2.752 (-0.202)**
+     - **1.846 -> 1.683 (-0.163)**
+     - **1.227 -> 1.084 (-0.143)**
+   * - base
+     - APB outputs
+     - valid after
+     - **3.443 -> 2.902 (-0.541)**
+     - **2.011 -> 1.712 (-0.299)**
+     - **1.220 -> 1.040 (-0.180)**
+   * - base
+     - APB outputs
+     - held until
+     - 1.061 -> 1.046 (-0.015)
+     - 0.652 -> 0.642 (-0.010)
+     - 0.421 -> 0.417 (-0.004)
+   * - narrow
+     - ``in_*``
+     - latest arrival
+     - **6.930 -> 6.228 (-0.702)**
+     - **6.953 -> 6.216 (-0.737)**
+     - **6.946 -> 6.198 (-0.748)**
+   * - narrow
+     - ``in_*``
+     - earliest arrival
+     - **0.991 -> 1.450 (+0.459)**
+     - **0.642 -> 0.923 (+0.281)**
+     - **0.440 -> 0.622 (+0.182)**
+   * - narrow
+     - APB inputs
+     - latest arrival
+     - **16.056 -> 17.458 (+1.402)**
+     - **17.627 -> 18.394 (+0.767)**
+     - **18.473 -> 18.904 (+0.431)**
+   * - narrow
+     - APB inputs
+     - earliest arrival
+     - 0.223 -> 0.202 (-0.021)
+     - 0.170 -> 0.150 (-0.020)
+     - 0.143 -> 0.108 (-0.035)
+   * - narrow
+     - ``out_*``, ``status_*``
+     - valid after
+     - **4.273 -> 3.836 (-0.437)**
+     - **2.593 -> 2.337 (-0.256)**
+     - **1.647 -> 1.485 (-0.162)**
+   * - narrow
+     - ``out_*``, ``status_*``
+     - held until
+     - 2.839 -> 2.887 (+0.048)
+     - 1.752 -> 1.784 (+0.032)
+     - 1.142 -> 1.159 (+0.017)
+   * - narrow
+     - APB outputs
+     - valid after
+     - **3.634 -> 2.856 (-0.778)**
+     - **2.141 -> 1.690 (-0.451)**
+     - **1.298 -> 1.028 (-0.270)**
+   * - narrow
+     - APB outputs
+     - held until
+     - **1.727 -> 1.078 (-0.649)**
+     - **1.039 -> 0.663 (-0.376)**
+     - **0.665 -> 0.428 (-0.237)**
+
+These moves are:
+
+- The ``core_clk`` insertion delay of the base is later at the slow and
+  typical corners, by 0.219 and 0.114 ns at the mean, 0.227 and 0.123 ns at
+  the earliest flip-flop and 0.228 and 0.138 ns at the latest. In the narrow
+  outline it moves by less than 0.04 ns at every corner.
+- The ``apb_clk`` insertion delay of the narrow outline is earlier by 0.256,
+  0.157 and 0.106 ns at the mean at the slow, typical and fast corners, and by
+  as much within 0.02 ns at the earliest and latest flip-flops.
+- The lane inputs' latest arrival is earlier by 0.945, 0.966 and 0.998 ns at
+  the slow, typical and fast corners in the base and by 0.702, 0.737 and
+  0.748 ns in the narrow outline, which tightens the chip's setup at those
+  inputs by as much. Of each, 0.891 ns is the shorter period. At the operating
+  period the base's lane inputs are due 0.054, 0.075 and 0.107 ns earlier than
+  in 1.3, and the narrow outline's 0.189, 0.154 and 0.143 ns later.
+- The base's APB inputs are due 0.126 ns earlier at the slow corner, which
+  tightens the chip's setup there by as much. The narrow outline's are due
+  1.402, 0.767 and 0.431 ns later.
+- The narrow outline's lane inputs have their earliest arrival 0.459, 0.281
+  and 0.182 ns later at the slow, typical and fast corners, which tightens the
+  chip's hold at those inputs by as much.
+- Every output is valid earlier. The lane outputs gain 0.425, 0.240 and
+  0.223 ns at the slow, typical and fast corners in the base and 0.437, 0.256
+  and 0.162 ns in the narrow outline. The APB outputs gain 0.541, 0.299 and
+  0.180 ns in the base and 0.778, 0.451 and 0.270 ns in the narrow outline.
+- The base's lane outputs are held until 0.202, 0.163 and 0.143 ns earlier,
+  and the narrow outline's APB outputs until 0.649, 0.376 and 0.237 ns
+  earlier, which tightens the chip's hold at those outputs by as much.
+
+Power at both clocks
+--------------------
+
+.. list-table:: Power in the workload's traffic window (mW)
+   :header-rows: 1
+
+   * - outline
+     - 160.32 MHz, grade window
+     - 140.28 MHz, operating window
+     - release 1.3, 140.28 MHz (r31)
+   * - base
+     - 46.232
+     - 40.981
+     - 41.190
+   * - narrow
+     - 47.272
+     - 41.904
+     - 41.398
+
+The figure at 160.32 MHz is sign-off's, in the grade's window. Its goal is
+release 1.3's figure times the clock ratio 8/7 plus 3% for sizing, which is
+48.49 mW in the base and 48.73 mW in the narrow outline. The figure at
+140.28 MHz comes from sign-off's power check alone on the same layouts, with
+the constraints and the workload at 7.1286 ns and that period's window
+(``make OUTLINE=<outline> power-operating``). All four 1.4 figures are of
+run r35, on the layouts that r36 rebuilt unchanged. At the operating clock the
+base draws 0.5% less than 1.3 and the narrow outline 1.2% more.
+
+Spares
+------
+
+Release 1.4 is a new layout, so no spare cell is used and all 30 islands of
+each outline hold their full set again, 570 spare cells in all.
+``views/<outline>/spares.csv`` lists every one. A metal-only change of 1.4 starts
+from the outline's 1.4 final database, whose fingerprint is committed in
+``views/<outline>/fingerprint.txt``, and is built in ``build/<outline>-metal``
+(``make RELEASE=metal``). These scripts were not run on release 1.4, and their
+tap finder and connect script still hold release 1.3's change.
+
+Standard-cell area
+------------------
+
+.. list-table:: Standard cells without fill and decap at the final stage (um2)
+   :header-rows: 1
+
+   * - outline
+     - release 1.4
+     - budget
+   * - base
+     - 867,289
+     - 927,600
+   * - narrow
+     - 877,778
+     - 918,700
+
+The areas are the flow's (run r34). The budget is the area at which
+utilization would reach its upper bound, 2 points over the planned 41% and
+47%, and growth past it would need a new plan.
 
 Fill
 ====
@@ -777,9 +1020,9 @@ chip-level fill, on every layer, and we reserve no fill blockage in the block.
 
 Fill adds capacitance to the block's signal wires, which neither sign-off nor
 the views see. The slow-corner views already carry 1.12 times the nominal
-capacitance, and keep +0.505 ns of setup slack in the base and +0.695 ns in the
-narrow outline. We read the views again with 5, 10 and 20% more capacitance on
-every net at the slow and fast corners (r24).
+capacitance, and keep +0.443 ns of setup slack at 6.2375 ns in the base and
++0.436 ns in the narrow outline. We read the views again with 5, 10 and 20% more
+capacitance on every net at the slow and fast corners (r35).
 
 .. list-table:: Setup slack at the slow corner and hold slack at the fast corner, views of each outline
    :header-rows: 1
@@ -790,40 +1033,40 @@ every net at the slow and fast corners (r24).
      - narrow setup (ns)
      - narrow hold (ns)
    * - none
-     - +0.505
-     - +0.110
-     - +0.695
-     - +0.107
-   * - 5%
-     - +0.470
-     - +0.112
-     - +0.662
-     - +0.107
-   * - 10%
+     - +0.443
+     - +0.094
      - +0.436
-     - +0.115
-     - +0.622
-     - +0.106
-   * - 20%
      - +0.111
-     - +0.117
-     - +0.335
-     - +0.105
+   * - 5%
+     - +0.407
+     - +0.093
+     - +0.407
+     - +0.112
+   * - 10%
+     - +0.372
+     - +0.093
+     - +0.356
+     - +0.113
+   * - 20%
+     - +0.118
+     - +0.093
+     - +0.018
+     - +0.115
 
-Hold hardly moves. Setup falls faster with each step: at 20% the base keeps
-+0.111 ns and the narrow outline +0.335 ns. In run r24 setup was repaired on the
-routed database to a margin of 0.25 ns against 1.232 times the nominal
-capacitance, which is the 10% line. We allow fill to add at most 10% to the
-capacitance of any of the block's signal nets, which leaves +0.436 ns in the
-base and +0.622 ns in the narrow outline. The chip must show this bound for its
+Hold hardly moves. Setup falls faster with each step, and at 20% the base keeps
+only +0.118 ns and the narrow outline +0.018 ns. The flow repaired setup on the
+routed databases of release 1.4 to a margin of 0.25 ns against 1.232 times the
+nominal capacitance, which is the 10% line. We allow fill to add at most 10% to
+the capacitance of any of the block's signal nets, which leaves +0.372 ns in the
+base and +0.356 ns in the narrow outline. The chip must show this bound for its
 fill, for example by keeping fill apart from signal wires as its fill rules
 allow.
 
 Not checked
 ===========
 
-The sign-off runs of release 1.2 are in the records of runs r20 to r25. Sign-off
-does not check:
+The sign-off figures of release 1.4 in these notes are its slack at 6.2375 ns
+(run r34), its power and its static drop. Sign-off does not check:
 
 - the density rules, since no metal or Activ fill is drawn,
 - the inside of the SRAMs, which are black boxes to DRC and LVS,
@@ -834,7 +1077,7 @@ does not check:
   build by the rebuilt check, and the LEF's keep-out by ``checks/lef_keepout``.
 
 The figures of the clock, port and fill sections come from the views and the
-flow's extraction (run r24), not from sign-off's.
+flow's extraction (run r35), not from sign-off's.
 
 Generated tables
 ================

@@ -261,7 +261,9 @@ ignored. RUNNING reads as ``status_running``. A drop counter saturates at 65,535
 
 The three CTRL fields all lie in byte lane 0, so a CTRL write with
 ``apb_pstrb[0]`` low changes none of them. METAL_REVISION counts the metal-only
-revisions of the block and is 1 in release 1.3.
+revisions of the block. It is 1 in release 1.3 and stays 1 in release 1.4, the
+160.32 MHz grade, whose function is exactly that of 1.3, so software cannot
+tell 1.3 from 1.4 by PARAM.
 
 Input lanes
 ===========
@@ -561,7 +563,8 @@ Changes from release 1.2
 ========================
 
 Release 1.3 differs from release 1.2 only in these fields and in the interrupt.
-Every other port, register, timing and outcome above is that of 1.2.
+Every other port, register, timing and outcome above is that of 1.2. Release
+1.4 has the function of 1.3 at every port and register.
 
 .. list-table::
    :header-rows: 1

@@ -13,7 +13,9 @@ time-multiplexed output lanes to the serializer.
 
 The block is one flat hardened level, ``akialoa_ctr``, in IHP SG13G2. It runs on
 ``core_clk`` at 140.28 MHz (3.5 times the 40.08 MHz bunch clock) and has an APB4
-completer on its own 50 MHz ``apb_clk``, asynchronous to the core. There is no
+completer on its own 50 MHz ``apb_clk``, asynchronous to the core. From release
+1.4 every part is screened at 160.32 MHz, so the layouts close at that speed
+grade (see Speed grade). There is no
 back-pressure. It contains about 50,000 placed cells before the clock tree
 (measured, see Planned size) and sixteen
 RM_IHPSG13_1P_64x64_c2_bm_bist SRAMs, and is delivered in two outlines with one
@@ -361,7 +363,7 @@ Clocks and clock gating
      - shift
      - source
    * - ``core_clk``
-     - 140.28 MHz (7.1286 ns)
+     - 140.28 MHz (7.1286 ns), signed off at 160.32 MHz (6.2375 ns)
      - 50 MHz (20 ns)
      - south pin, own tree
    * - ``apb_clk``
@@ -447,11 +449,11 @@ read as one 256-bit word with 16 zero bits below it, shifted by 16 bits a beat,
 because synthesis warned that an indexed read could pass the end of the 240
 bits.
 
-The SRAM clock pins are planned about 0.5 ns ahead of the flip-flops. This
-helps the SRAM read path (A_CLK to A_DOUT is 5.3 ns at the slow corner and
-A_DOUT may drive 64 fF, so the read registers sit at the DOUT pins behind at
-most one 2:1 pair select) and the DIN and BM hold of up to 1.05 ns. The skew is
-checked at the first placement.
+The SRAM clock pins are hung 0.6 ns ahead of the mean flip-flop arrival at the
+slow corner. Once the tree is sized and balanced they come out 0.69 to 0.80 ns
+ahead in the flow's report of late arrivals with the 5% derate (base outline,
+run r34), and 0.84 to 0.93 ns between the mean arrivals of the views (r35). The lead is
+derived under Speed grade from the read side, the write side and the DIN hold.
 
 The tree builder balances the gated branches against the free ones only
 coarsely, and its buffers are larger than their loads need. The clock tree
@@ -568,6 +570,64 @@ except ``scan_out`` comes straight from a flip-flop. In ``func`` mode
 ``scan_out`` has a false path because the chains only shift in ``shift``, and
 ``scan_in`` has no path.
 
+Speed grade
+-----------
+
+The chip's production test runs every part at 160.32 MHz, four times the bunch
+clock, so that each part shipped keeps about 14% of frequency margin at its
+140.28 MHz operating clock. From release 1.4 both outlines close at the slow
+corner with ``core_clk`` at 6.2375 ns in ``func``. Every other clock, budget and
+derate stays as above, and the crossings' maximum delay follows the
+``core_clk`` period. The function is release 1.3's, so every port event keeps
+its cycle and every path from pin to pin keeps its number of registers.
+
+The screen is functional, through the ports. The tester drives the block's own
+cadence at 160.32 MHz, six data cycles and one idle cycle per pair of
+crossings. A cadence locked to the bunch clock at four times its rate has three
+data cycles and one idle cycle per crossing, so its first idle comes at
+position 3 and sets FRAMING in every pair under the unchanged function
+(see Counting while locked). Scan shift stays at 50 MHz, and scan capture at
+speed is not part of the grade.
+
+The SRAM read sets the grade. A_CLK to A_DOUT is 5.15 to 5.46 ns at the slow
+corner, about 5.5 ns with the late derate, against 6.0275 ns of period less
+the setup uncertainty. Each read register and its pair select are therefore
+placed by the floorplan in the middle rows of the pair's channel, at the DOUT
+pins of their bit, so that the DOUT wire is tens of microns long. The select
+(sg13g2_a22oi_1 and sg13g2_inv_1, or three NAND gates) takes about 0.18 ns
+and the register's setup 0.32 ns. The read word then crosses from the channel
+to the readout in the next stage, whose paths are timed with it.
+
+The lead L of the SRAM clock over the register clocks is bounded by three
+paths, measured on the base outline's routed layout (run r34):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - corner
+     - slack at the built lead
+     - bound on L
+   * - A_DOUT to the read register
+     - slow
+     - +0.728 ns at L = 0.64 ns
+     - L >= -0.09 ns
+   * - A_ADDR, A_MEN, A_WEN setup
+     - slow
+     - +1.109, +1.297, +1.468 ns at L = 0.69 to 0.80 ns
+     - L <= 1.8 ns
+   * - A_DIN hold
+     - fast
+     - +0.132 ns at L = 0.27 ns
+     - L >= 0.14 ns at the fast corner
+
+L is taken with the OCV on both clock paths, and each slack moves one for one
+with it. The fast corner's lead is about 0.4 times the slow one's, so DIN hold
+asks for about 0.35 ns at the slow corner. With the read registers at the
+pins, the read side no longer asks for any lead, and 0.6 ns keeps more than
+0.2 ns above the hold bound and 1 ns below the write bound. The narrow outline
+gives +0.702, +0.951 (A_ADDR) and +0.163 ns on the same paths.
+
 Floorplan
 =========
 
@@ -603,6 +663,11 @@ one channel. A pair-row is 2 x 64.36 + 60 = 188.72 um tall and four of them are
 columns of 784.48 um with a 210 um gap between them make it 1,779.04 um wide.
 Banks 0 to 3 are in the west column and banks 4 to 7 in the east column, from
 south to north.
+
+Each bank's 64 read registers and their pair selects stand in the three rows at
+the middle of its channel, bit by bit at the x of the bit's DOUT pins, so each
+takes 33.7 um of one row. The floorplan places them, fixed until global
+placement has placed the rest, and the scan flop swap keeps their places.
 
 The channels run west to east. Write words enter at each column's outer end.
 The west column's read words leave south through the gap and the east column's
