@@ -20,7 +20,7 @@ The plan of release 1.3, a metal-only change on the spares of 1.2, was reviewed
 the same way (E1 to E4); their results are those of runs r30 and r31. The plan
 of release 1.4, both outlines laid out again to close at 6.2375 ns, was reviewed
 against the released 1.3, the locked bench and model and the SRAM's Liberty
-(G1 to G5); their results are those of runs r33 to r35. The rows of E1 to E4
+(G1 to G5); their results are those of runs r33 to r37. The rows of E1 to E4
 name the targets of commit 9ee5e7c; from release 1.4 on the metal change is
 made with ``RELEASE=metal`` and proved with ``make equiv-outlines-metal``.
 
@@ -484,7 +484,8 @@ made with ``RELEASE=metal`` and proved with ``make equiv-outlines-metal``.
        ``cell_area``, and every run reports the area.
      - ``checks/floorplan_check`` in ``make signoff``,
        ``make floorplan-area-fault``, the run table
-     - 867,289 and 877,778 um2 (r34); a budget of 1,000 um2 fails the check
+     - 867,828 and 878,355 um2 (r36); a budget of 1,000 um2 fails the check
+       (r35)
    * - G5
      - At four times the bunch clock a bunch-locked source gives three data
        cycles and one idle per crossing, so FRAMING is set in every pair,

@@ -134,20 +134,20 @@ Outline
      - 540 x 385 at the south-west corner
      - the same
    * - standard cells without fill and decap (um2)
-     - 867,289
-     - 877,778
+     - 867,828
+     - 878,355
    * - SRAMs (um2)
      - 807,826
      - 807,826
    * - utilization, keep-out excluded
-     - 41.51%
-     - 47.90%
+     - 41.52%
+     - 47.85%
    * - utilization over the whole core
-     - 39.57%
-     - 45.35%
+     - 39.58%
+     - 45.37%
 
-Cell areas and utilization are the flow's, at the final stage of the layouts
-that run r34 timed. Utilization is the area of the standard cells
+Cell areas and utilization are the floorplan check's (over the core,
+sign-off's), on the final layouts of run r36. Utilization is the area of the standard cells
 (without fill and decap) and the SRAMs over the core area less the keep-out,
 which takes 198,010 um2 of the core. The narrow outline gives the DAQ readout
 buffer to the north a full-width strip of 210 um from our north edge. It is laid
@@ -1001,13 +1001,13 @@ Standard-cell area
      - release 1.4
      - budget
    * - base
-     - 867,289
+     - 867,828
      - 927,600
    * - narrow
-     - 877,778
+     - 878,355
      - 918,700
 
-The areas are the flow's (run r34). The budget is the area at which
+The areas are the floorplan check's, on the final layouts (run r36). The budget is the area at which
 utilization would reach its upper bound, 2 points over the planned 41% and
 47%, and growth past it would need a new plan.
 

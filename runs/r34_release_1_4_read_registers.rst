@@ -87,16 +87,16 @@ Both outlines passed the three checks at the first attempt.
      - +0.103
      - +0.113
      - +0.096
-   * - standard-cell area (um2)
+   * - standard-cell area (um2), floorplan check (r35)
      - 868,281
-     - 867,289
+     - 867,828
      - 875,408
-     - 877,778
+     - 878,355
    * - utilization, keep-out excluded
      - 41.52%
-     - 41.51%
+     - 41.52%
      - 47.82%
-     - 47.90%
+     - 47.85%
 
 The base outline's worst read path now reads::
 

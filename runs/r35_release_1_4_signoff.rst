@@ -86,7 +86,9 @@ Project checks
 Every project check passed on both layouts: the abstract against 1.3's and its damaged copy,
 spare cells, keep-out of the abstract, overflow, floorplan with the cell area, scan shift
 through all 12 chains, the four-state reset, the pin comparison of narrow against base and the
-outline equivalence. ``make equiv-release RELEASE_REF=9ee5e7c`` proved the RTL equal to release
+outline equivalence. ``make floorplan-area-fault`` failed the floorplan check on its cell area
+item in both outlines with a budget of 1,000 um2, as it should. ``make equiv-release
+RELEASE_REF=9ee5e7c`` proved the RTL equal to release
 1.3's patched RTL. CI (``.ci/run`` on a clean clone of 149c8bd, empty HOME) passed 7 of 7 steps
 in 9 minutes.
 

@@ -58,5 +58,7 @@ and area the standard-cell area without fill.
    r31, 7574473, "make signoff, clean checkout: SIGNOFF PASS, 1.2 and 1.3 of both outlines; every project step passed", "+0.547, +0.784 ns", 0, "+0.101, +0.113 ns", "0 and 0 tracks", 0, "868,281 and 875,408", r31_release_1_3_signoff.rst
    r32, 7574473, "signoff --release, 1.3 of both outlines: SIGNOFF PASS", "+0.547, +0.784 ns", 0, "+0.101, +0.113 ns", "0 and 0 tracks", 0, "868,281 and 875,408", r31_release_1_3_signoff.rst
    r33, 9ee5e7c, "release 1.3's layouts timed at 6.2375 ns, sign-off slack only", "-0.344, -0.107", "-11.32, -1.78", "+0.101, +0.113", not run, not run, "868,281 and 875,408", r33_release_1_4_before.rst
-   r34, 98b8879, "1.4, read registers at the DOUT pins, both outlines to GDS; sign-off slack, electrical, clocks", "+0.658, +0.574", 0, "+0.103, +0.096", "0 and 0 tracks", not run, "867,289 and 877,778", r34_release_1_4_read_registers.rst
-   r35, 149c8bd and 382183e, "1.4 base whole sign-off (power named wrongly, record not renewed); narrow frozen, power, drop, routing; project checks", "+0.658, +0.574", 0, "+0.103, +0.096", "0 and 0 tracks", "0 (base)", "867,289 and 877,778", r35_release_1_4_signoff.rst
+   r34, 98b8879, "1.4, read registers at the DOUT pins, both outlines to GDS; sign-off slack, electrical, clocks", "+0.658, +0.574", 0, "+0.103, +0.096", "0 and 0 tracks", not run, "867,828 and 878,355", r34_release_1_4_read_registers.rst
+   r35, 149c8bd and 382183e, "1.4 base whole sign-off (power named wrongly, record not renewed); narrow frozen, power, drop, routing; project checks", "+0.658, +0.574", 0, "+0.103, +0.096", "0 and 0 tracks", "0 (base)", "867,828 and 878,355", r35_release_1_4_signoff.rst
+   r36, 382183e, "make signoff, clean checkout: SIGNOFF PASS, both outlines; every project step passed", "+0.658, +0.574 ns", 0, "+0.103, +0.096 ns", "0 and 0 tracks", 0, "867,828 and 878,355", r36_release_1_4_make_signoff.rst
+   r37, 3c41f22, "signoff --release, both outlines: SIGNOFF PASS", "+0.658, +0.574 ns", 0, "+0.103, +0.096 ns", "0 and 0 tracks", 0, "867,828 and 878,355", r36_release_1_4_make_signoff.rst
