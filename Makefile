@@ -212,7 +212,8 @@ eco-synth: $(ECO_DIR)/synth/$(TOP).v
 # Each outline's sign-off runs alone, one after the other, then the equivalence of the two
 # outlines' final netlists, the pin comparison of narrow against base, and the project's own
 # checks on each layout: the abstract against release 1.3's, scan shift, the four-state reset,
-# floorplan and cell area, spares, keep-out and overflow. Every step runs, also after a failure,
+# floorplan and cell area, spares, keep-out, overflow, and the supply current density of the
+# sign-off run at the typical corner and scaled to the fast one, with its bad inputs. Every step runs, also after a failure,
 # and the target fails if any did.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
@@ -239,7 +240,10 @@ signoff:
 	        --netlist build/$(outline)/final/$(TOP).v; \
 	    step spare-check-$(outline) $(MAKE) OUTLINE=$(outline) spare-check; \
 	    step lef-keepout-$(outline) $(MAKE) OUTLINE=$(outline) lef-keepout; \
-	    step overflow-$(outline) $(MAKE) OUTLINE=$(outline) overflow-check;) \
+	    step overflow-$(outline) $(MAKE) OUTLINE=$(outline) overflow-check; \
+	    step current-density-$(outline) $(MAKE) OUTLINE=$(outline) current-density; \
+	    step current-density-fault-$(outline) $(MAKE) OUTLINE=$(outline) current-density-fault; \
+	    step current-density-fast-$(outline) $(MAKE) OUTLINE=$(outline) current-density-fast;) \
 	exit $$failed
 
 # CI

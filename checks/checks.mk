@@ -153,3 +153,43 @@ floorplan-area-fault:
 	grep -q '^FAIL cell_area: .* over the budget of 1000 um2' $(FLOORPLAN_AREA_FAULT)/check.txt \
 	    || { echo "floorplan-area-fault: failed for another reason"; exit 1; }
 	@echo "floorplan-area-fault: the copy with a small budget fails as it should"
+
+# SUPPLY CURRENT DENSITY
+# Sign-off's current tables of the outline's whole run (ir/NET.current.csv) against the technology
+# LEF's DCCURRENTDENSITY limits, each segment per um of its drawn width and each via array per
+# cut (checks/current_density). The run must be there first: make signoff runs these after the
+# outline's sign-off. The tables hold the typical corner over the grade's traffic window;
+# current-density-fast scales them by the power at the fast corner over the run's power (make
+# power-fast), and current-density-operating by the power at the operating clock, at the typical
+# and the fast corner, over the run's power (make power-operating and power-fast-operating).
+.PHONY: current-density current-density-fault current-density-fast current-density-operating
+
+CURRENT_RUN = build/signoff/akialoa_ctr$(if $(filter narrow,$(OUTLINE)),_narrow)
+CURRENT_DENSITY = checks/current_density --run $(CURRENT_RUN) --def $(BUILD)/final/$(TOP).def \
+    --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --macro-lef $(PLATFORM_DIR)/lef/$(SRAM_CELL).lef
+
+current-density:
+	@mkdir -p $(CHECKS_DIR)
+	$(CURRENT_DENSITY) --label $(OUTLINE) | tee $(CHECKS_DIR)/current_density.txt
+
+current-density-fast: power-fast
+	@mkdir -p $(CHECKS_DIR)
+	$(CURRENT_DENSITY) --label $(OUTLINE)-fast \
+	    --scale-power build/signoff/fast_$(OUTLINE)/report.json $(CURRENT_RUN)/report.json \
+	    | tee $(CHECKS_DIR)/current_density_fast.txt
+
+current-density-operating: power-operating power-fast-operating
+	@mkdir -p $(CHECKS_DIR)
+	$(CURRENT_DENSITY) --label $(OUTLINE)-operating \
+	    --scale-power build/signoff/operating_$(OUTLINE)/report.json $(CURRENT_RUN)/report.json \
+	    | tee $(CHECKS_DIR)/current_density_operating.txt
+	$(CURRENT_DENSITY) --label $(OUTLINE)-fast-operating \
+	    --scale-power build/signoff/fast_operating_$(OUTLINE)/report.json $(CURRENT_RUN)/report.json \
+	    | tee $(CHECKS_DIR)/current_density_fast_operating.txt
+
+# This passes only when the check passes on the run and fails on each bad input: the currents
+# scaled until the worst row is 2% over, a row cut short, an empty table, a missing table, and
+# a layer's limit left out.
+current-density-fault:
+	checks/current_density_fault $(CURRENT_RUN) $(BUILD)/final/$(TOP).def \
+	    $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/$(SRAM_CELL).lef $(CHECKS_DIR)/current_density_fault

@@ -41,3 +41,18 @@ $(OPERATING_DESIGN): design.json
 power-operating: $(OPERATING_DESIGN)
 	signoff run signoff/akialoa_ctr_operating.toml -D outline=$(OUTLINE) --only power -j $(CHECK_THREADS) \
 	    --out build/signoff/operating_$(OUTLINE)
+
+# POWER AT THE FAST CORNER
+# Sign-off's power check alone on an outline's final layout at the fast corner (1.32 V), on the
+# grade's workload and window (signoff/akialoa_ctr_fast.toml), and at the operating clock
+# (signoff/akialoa_ctr_fast_operating.toml). Their ratio to the typical power scales the supply
+# currents of the drop check (checks/current_density).
+.PHONY: power-fast power-fast-operating
+
+power-fast:
+	signoff run signoff/akialoa_ctr_fast.toml -D outline=$(OUTLINE) --only power -j $(CHECK_THREADS) \
+	    --out build/signoff/fast_$(OUTLINE)
+
+power-fast-operating: $(OPERATING_DESIGN)
+	signoff run signoff/akialoa_ctr_fast_operating.toml -D outline=$(OUTLINE) --only power -j $(CHECK_THREADS) \
+	    --out build/signoff/fast_operating_$(OUTLINE)
