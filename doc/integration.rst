@@ -266,6 +266,84 @@ each outline's power in the traffic window of release 1.2 (run r24), since
 their flip-flops and gates are clocked in every mode. This was not measured
 again for release 1.4.
 
+Supply current density
+----------------------
+
+``checks/current_density`` compares the direct current of every piece of the
+supply grid with the technology LEF's ``DCCURRENTDENSITY AVERAGE`` of its layer:
+1 mA/um on Metal1, 2 mA/um on Metal2 to Metal5, 15 mA/um on TopMetal1,
+0.4 mA per cut on Via1 to Via4 and 1.4 mA per cut on TopVia1. It reads the
+current tables that sign-off's drop check writes for VDD and VSS, so the
+currents are those of the drop: the typical corner (1.2 V, 25 C), the power of
+the workload's traffic window at 6.2375 ns, and the TopMetal1 pins as ideal
+supplies. A row of a table is a piece of one layer's metal between two nodes of
+the drop solver's network, judged over its drawn width from the final DEF (a
+followpin rail, a strap, an SRAM supply pin), or one via array, judged over its
+number of cuts. ``make signoff`` runs the check on both outlines, and also
+with the currents scaled to the fast corner (1.32 V, -40 C) by the ratio
+of the block's power there, from sign-off's power check alone on the same
+workload and window, to its power at the typical corner.
+
+.. list-table:: Worst current density over its limit, release 1.4 (r38 at 6.2375 ns, r39 at 7.1286 ns)
+   :header-rows: 1
+
+   * - outline
+     - typical, 6.2375 ns
+     - fast, 6.2375 ns
+     - typical, 7.1286 ns
+     - fast, 7.1286 ns
+   * - base: current scale
+     - 1 (46.232 mW)
+     - 1.2180 (56.313 mW)
+     - 0.8864 (40.981 mW)
+     - 1.0798 (49.922 mW)
+   * - base: worst ratio (margin)
+     - 0.217 (x4.62)
+     - 0.264 (x3.79)
+     - 0.192 (x5.21)
+     - 0.234 (x4.28)
+   * - narrow: current scale
+     - 1 (47.272 mW)
+     - 1.2170 (57.529 mW)
+     - 0.8864 (41.904 mW)
+     - 1.0789 (51.001 mW)
+   * - narrow: worst ratio (margin)
+     - 0.221 (x4.53)
+     - 0.269 (x3.72)
+     - 0.196 (x5.11)
+     - 0.238 (x4.19)
+
+The scale is the block's power in that column over its power in the drop run
+(typical corner, 6.2375 ns); each power is sign-off's power check on the
+workload's traffic window at that clock (``make current-density-fast`` and
+``make current-density-operating``). The margin is the limit over the worst
+density: at the grade the grid keeps at least 3.7 times its current in both
+outlines, and at the operating clock 4.2 times, at the fast corner's power.
+
+The worst piece in both outlines is a Metal1 rail (0.44 um) beside the via stack
+that feeds it, at 0.095 mA (base, VSS at x = 1,690 um, y = 1,425 um) and 0.097
+mA (narrow, VSS at x = 551 um, y = 1,017 um). The via stacks from the rails to
+TopMetal1 carry up to 0.11 mA, which is 0.028 of the limit on Via1 to Via4 (10
+cuts) and 0.020 on TopVia1 (4 cuts). The Metal5 straps over the SRAMs reach
+0.004 of their limit and the SRAMs' Metal4 supply pins 0.003. The currents in
+the TopMetal1 straps are zero in the tables, since the straps are the block's
+pins and the drop takes them as ideal supplies. Their current comes from the
+chip's grid: even the whole block's current at the fast corner's power, 47.9 mA
+in the narrow outline, in one 4 um strap would be 0.80 of its 60 mA limit. The
+currents are scaled by the ratio of the powers. The supply current itself grows
+less, since the same power is drawn at 1.32 V instead of 1.2 V, so the
+fast-corner figures hold about 10% of margin beyond what they show. The LEF
+gives its limits without a temperature, and the figures compare with them as
+written; a chip whose rules derate the limits at its junction temperature scales
+these margins by that derating.
+
+Not checked: signal and clock nets carry alternating current, for which the
+technology LEF gives no limit, so neither sign-off nor the project checks their
+current density. The supply pins' fingers inside the standard cells are the
+cell library's metal and are judged at the width of the rail that they join.
+The currents leave out glitch power, which sign-off's power check does not
+count.
+
 Clocks
 ======
 
@@ -1072,6 +1150,8 @@ The sign-off figures of release 1.4 in these notes are its slack at 6.2375 ns
 - the inside of the SRAMs, which are black boxes to DRC and LVS,
 - crossings beyond their structure, since Gray coding, pulse widths and data
   stability rest on the testbench,
+- current density. ``checks/current_density`` checks that of the supply grid
+  (Supply current density, above); signal and clock nets are not checked,
 - the hand-off views, which sign-off does not read. It extracts its own
   parasitics and reads the project's constraints. The views are held to their
   build by the rebuilt check, and the LEF's keep-out by ``checks/lef_keepout``.

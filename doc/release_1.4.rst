@@ -13,7 +13,9 @@ Release 1.4 is signed off in both outlines. ``make signoff`` from a clean clone 
 382183e (run r36) gave SIGNOFF PASS for both outlines and passed every project step, and
 ``signoff run --release`` gave SIGNOFF PASS on both configurations (run r37). The layouts and
 views come from that commit. No RTL changed, every target of the grade and of release 1.3 is
-held, and the misses that stand are listed at the end.
+held, and the misses that stand are listed at the end. The hand-off adds the supply grid's
+current density (section Hand-off addition), checked in ``make signoff`` from a clean clone of
+commit e15b37e (run r38).
 
 The grade
 =========
@@ -180,6 +182,45 @@ from the power check alone (run r35), and the fill margin from the views (r35).
 The clock insertion and port timing against 1.3, with every move over 0.1 ns, are in the
 integration notes (section Release 1.4).
 
+Hand-off addition: supply current density
+==========================================
+
+The hand-off now states the current density of each outline's supply grid beside its static
+drop. ``checks/current_density`` reads the current of every segment and via array of VDD and VSS
+from sign-off's drop run, finds each segment's drawn width and each array's cuts in the final
+DEF, and compares them with the technology LEF's ``DCCURRENTDENSITY AVERAGE`` of the layer. It
+fails on any piece over its limit and on any table, row, width, cut count or limit that it cannot
+read or find, and ``make current-density-fault`` shows it failing on five bad inputs. ``make
+signoff`` runs both on each outline after its sign-off run, and again with the currents scaled
+to the fast corner by the ratio of the block's power there to its power at the typical corner,
+from sign-off's power check alone (``signoff/akialoa_ctr_fast.toml``). The layouts, RTL and
+views did not change.
+
+.. list-table:: Worst current density over its limit (r38, r39)
+   :header-rows: 1
+
+   * - outline
+     - typical, 6.2375 ns
+     - fast, 6.2375 ns
+     - typical, 7.1286 ns
+     - fast, 7.1286 ns
+   * - base
+     - 0.217
+     - 0.264
+     - 0.192
+     - 0.234
+   * - narrow
+     - 0.221
+     - 0.269
+     - 0.196
+     - 0.238
+
+The worst piece of both outlines is a Metal1 rail beside the via stack that feeds it; every via
+array stays under 0.03 of its limit. No piece is over its limit, so the grid needs no change.
+Signal and clock nets carry alternating current, for which the LEF gives no limit, and are not
+checked. The integration notes (Power, Supply current density) give the figures, the corners
+and scales, and what was not checked.
+
 Listed misses
 =============
 
@@ -196,6 +237,10 @@ Each of these is unmet or unchecked, and stands with its reason:
   only. The narrow configuration has the same RTL and bench.
 - No fill is drawn, so sign-off's DRC did not check the density rules. The SRAMs are black boxes
   to DRC and LVS, and crossings are judged on structure.
+- The current density of signal and clock nets is not checked (alternating current, no limit in
+  the LEF). The cells' supply pin fingers are judged at the width of their rail, and the
+  currents leave out glitch power. ``make ci`` does not run the current density check, since it
+  builds no routed layout.
 - The SRAM abstract's open pin band (the patch step after each route mends the notches), the
   spare clock gates' enable tied high, and the planned size in ``signoff/pending`` stand from
   release 1.2.

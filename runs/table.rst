@@ -62,3 +62,5 @@ and area the standard-cell area without fill.
    r35, 149c8bd and 382183e, "1.4 base whole sign-off (power named wrongly, record not renewed); narrow frozen, power, drop, routing; project checks", "+0.658, +0.574", 0, "+0.103, +0.096", "0 and 0 tracks", "0 (base)", "867,828 and 878,355", r35_release_1_4_signoff.rst
    r36, 382183e, "make signoff, clean checkout: SIGNOFF PASS, both outlines; every project step passed", "+0.658, +0.574 ns", 0, "+0.103, +0.096 ns", "0 and 0 tracks", 0, "867,828 and 878,355", r36_release_1_4_make_signoff.rst
    r37, 3c41f22, "signoff --release, both outlines: SIGNOFF PASS", "+0.658, +0.574 ns", 0, "+0.103, +0.096 ns", "0 and 0 tracks", 0, "867,828 and 878,355", r36_release_1_4_make_signoff.rst
+   r38, e15b37e, "make signoff, clean checkout: SIGNOFF PASS, both outlines; every project step passed, supply current density at 0.217 and 0.221 of the limit (0.264 and 0.269 at the fast corner's power)", "+0.658, +0.574 ns", 0, "+0.103, +0.096 ns", "0 and 0 tracks", 0, "867,828 and 878,355", r38_release_1_4_current_density.rst
+   r39, e15b37e, "power at 7.1286 ns, typical and fast corner; supply current density at 0.192 and 0.196 (0.234 and 0.238 fast)", n/a, n/a, n/a, n/a, n/a, "867,828 and 878,355", r38_release_1_4_current_density.rst
