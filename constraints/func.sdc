@@ -54,9 +54,11 @@ set_output_delay {*}$apb_outside -max 10.0 $apb_outputs
 set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 
 # RESETS
-# Both resets are asserted asynchronously and reach only the clears of their reset synchronisers
-# here (core_rst_n also the one on the APB side), which take care of the release. The bound keeps
-# the pin-to-clear wiring short.
+# Both resets are asserted asynchronously and reach the clears of their reset synchronisers, which
+# take care of the release. core_rst_n also clears a reset synchroniser on the APB side, whose
+# output falls at once and reaches the D pin of one apb_clk flip-flop. That flip-flop alone samples
+# the assertion, and every other APB register reads it. The bound keeps the wiring from the pins to
+# the clears and to that D pin short.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]
 # Hold is cut for the same resets, since an input with no clock has no hold to meet.
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]

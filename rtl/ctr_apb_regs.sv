@@ -52,6 +52,7 @@ module ctr_apb_regs #(
   localparam logic [1:0] WAITING = 2'd2;
 
   logic [1:0] state;
+  logic       core_ready_async;
   logic       core_ready;
   logic       acknowledge_apb;
   logic       settle_first;
@@ -64,8 +65,15 @@ module ctr_apb_regs #(
     .clock      (apb_clk),
     .reset_in_n (core_rst_n),
     .scan_mode  (scan_mode),
-    .reset_out_n(core_ready)
+    .reset_out_n(core_ready_async)
   );
+
+  // The synchroniser's output falls the moment core_rst_n does. This flip-flop alone samples
+  // it, so every register below takes the core reset at the same edge. It is not reset, so that
+  // an APB reset keeps the view of the core.
+  always_ff @(posedge apb_clk) begin
+    core_ready <= core_ready_async;
+  end
 
   ctr_sync acknowledge_sync (
     .clock   (apb_clk),
