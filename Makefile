@@ -266,6 +266,8 @@ ci:
 	    --netlist $(CI_NETLIST).v; \
 	step scan-shift $(MAKE) OUTLINE=base scan-shift CHECK_STAGE=dplace; \
 	step reset-xcheck $(MAKE) OUTLINE=base reset-xcheck CHECK_STAGE=dplace; \
+	step apb-reset-split $(MAKE) apb-reset-split; \
+	step apb-reset-split-fault $(MAKE) apb-reset-split-fault; \
 	exit $$failed
 
 clean:

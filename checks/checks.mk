@@ -20,6 +20,31 @@ reset-xcheck: $(CHECK_STAGE) $(CHECK_RTL_LIST)
 	checks/reset_xcheck/reset_xcheck --rtl $(CHECK_RTL_LIST) --netlist $(CHECK_NETLIST) --sim "$(CHECK_SIM)" \
 	    --work $(CHECKS_DIR)/reset_xcheck
 
+# CORE RESET AT AN APB EDGE
+# The file list is made in the recipe, because CHECK_RTL_LIST is set after this file is read and a
+# metal change's list is a patched copy under build/.
+.PHONY: apb-reset-split apb-reset-split-fault
+SPLIT_CHECK = checks/apb_reset_split/apb_reset_split --sim "$(CHECK_SIM)"
+SPLIT_FAULT := $(CHECKS_DIR)/apb_reset_split_fault
+
+apb-reset-split:
+	@$(MAKE) --no-print-directory $(CHECK_RTL_LIST) > /dev/null
+	$(SPLIT_CHECK) --rtl $(CHECK_RTL_LIST) --work $(CHECKS_DIR)/apb_reset_split
+
+# This passes only when the check fails on a copy of the RTL whose APB registers read the core
+# reset straight from its synchroniser, and fails on the write of CTRL that still takes effect
+# after the reset and leaves the port hung.
+apb-reset-split-fault:
+	@rm -rf $(SPLIT_FAULT)
+	@mkdir -p $(SPLIT_FAULT)
+	@cp -r rtl $(SPLIT_FAULT)/
+	@patch -p1 -s -d $(SPLIT_FAULT) < checks/apb_reset_split/unsampled.patch
+	@$(SPLIT_CHECK) --rtl $(SPLIT_FAULT)/rtl/ctr_*.sv --work $(SPLIT_FAULT)/work | tee $(SPLIT_FAULT)/check.txt \
+	    && { echo "apb-reset-split-fault: the unsampled core reset was not caught"; exit 1; }; \
+	grep -Eq '^FAIL write CTRL phase [0-9]+ edge [0-9]+ subset request: request high when the core reset ends, ENABLE set after the core reset, STATUS read: no response' \
+	    $(SPLIT_FAULT)/check.txt || { echo "apb-reset-split-fault: failed for another reason"; exit 1; }
+	@echo "apb-reset-split-fault: the copy with the unsampled core reset fails as it should"
+
 # PIN POSITIONS
 PIN_STAGE ?= dplace
 
