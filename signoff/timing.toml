@@ -20,7 +20,7 @@ input_ns = [0.0, 2.85]
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "both resets assert asynchronously and are released through two-flop reset synchronisers in their own domains; the APB side also sees core_rst_n through a reset synchroniser of its own on apb_clk"
+reason = "both resets assert asynchronously and are released through two-flop reset synchronisers in their own domains; the APB side also takes core_rst_n through a reset synchroniser of its own on apb_clk, whose asynchronously falling output is sampled by exactly one apb_clk flip-flop that every other APB register reads"
 
 [[crossing]]
 scheme = "other"
