@@ -120,7 +120,7 @@ endef
 ifeq ($(RELEASE),1.4)
 
 $(eval $(call layout_stage,scanswap,floorplan,,))
-$(eval $(call layout_stage,grid,scanswap,,))
+$(eval $(call layout_stage,grid,scanswap,flow/rail_stacks.tcl,))
 $(eval $(call layout_stage,place,grid,flow/checks.tcl,))
 $(eval $(call layout_stage,stitch,place,flow/checks.tcl flow/spares.tcl,KEEP_CHAINS=$(KEEP_CHAINS)))
 $(eval $(call layout_stage,dplace,stitch,flow/checks.tcl flow/utilisation.tcl,))
@@ -128,7 +128,7 @@ $(eval $(call layout_stage,dplace,stitch,flow/checks.tcl flow/utilisation.tcl,))
 # From the clock tree on, both modes are timed at the slow and the fast corner.
 TIMED_FILES := $(SDC_SHIFT) flow/clock_procs.tcl flow/reports.tcl flow/utilisation.tcl flow/checks.tcl $(PNR_HOOKS)
 $(eval $(call layout_stage,cts,dplace,$(TIMED_FILES),SDC_SHIFT=$(SDC_SHIFT)))
-$(eval $(call layout_stage,groute,cts,$(TIMED_FILES) flow/congestion.tcl,SDC_SHIFT=$(SDC_SHIFT)))
+$(eval $(call layout_stage,groute,cts,$(TIMED_FILES) flow/congestion.tcl flow/rail_stacks.tcl,SDC_SHIFT=$(SDC_SHIFT)))
 $(eval $(call layout_stage,droute,groute,$(TIMED_FILES),SDC_SHIFT=$(SDC_SHIFT)))
 $(eval $(call layout_stage,eco,droute,$(TIMED_FILES) flow/sram_notches.tcl $(SRAM_PIN_METAL),SDC_SHIFT=$(SDC_SHIFT) SRAM_PIN_METAL=$(SRAM_PIN_METAL)))
 $(BUILD)/eco/inputs.hash: | $(SRAM_PIN_METAL)

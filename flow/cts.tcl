@@ -194,7 +194,14 @@ for {set round 0} {$round < 4} {incr round} {
     }
     estimate_parasitics -placement
 }
-dict for {leaf item} $kept { hang $leaf {*}[lrange $item 1 end] }
+# A leaf goes back to its best net only where that net still has room under the fanout limit,
+# since other leaves may have taken its place there in later rounds. Otherwise it keeps the net
+# of the last round, which had room when the leaf was hung on it.
+dict for {leaf item} $kept {
+    set net [lindex $item 1]
+    if {$net ne [[$leaf findITerm A] getNet] && [llength [$net getITerms]] > $max_fanout} continue
+    hang $leaf {*}[lrange $item 1 end]
+}
 estimate_parasitics -placement
 
 # The size of each moved leaf is then chosen for the offset nearest the target.

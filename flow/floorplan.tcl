@@ -118,6 +118,14 @@ cut_rows_in [list [expr {$west_x + $sram_width + $sram_halo}] [expr {$block_bott
     [expr {$east_x - $sram_halo}] [expr {$block_bottom + $gap_foot_rows}]]
 cut_rows_in [list [expr {$west_x - $sram_halo - $block_foot_overhang}] [expr {$block_bottom - $sram_row_clearance - $block_foot}] \
     [expr {$east_x + $sram_width + $sram_halo + $block_foot_overhang}] $block_bottom]
+# Where the outline asks for it, the outer strips also have no rows beside the lowest SRAMs, within
+# side_foot_width of the block, up to the height of the gap's foot.
+if {[info exists side_foot_width] && $side_foot_width > 0} {
+    cut_rows_in [list [expr {$west_x - $sram_halo - $side_foot_width}] [expr {$block_bottom - $sram_row_clearance}] \
+        $west_x [expr {$block_bottom + $gap_foot_rows}]]
+    cut_rows_in [list [expr {$east_x + $sram_width}] [expr {$block_bottom - $sram_row_clearance}] \
+        [expr {$east_x + $sram_width + $sram_halo + $side_foot_width}] [expr {$block_bottom + $gap_foot_rows}]]
+}
 set foot_blockage [odb::dbBlockage_create $block [dbu [expr {$west_x + $sram_width + $sram_halo}]] \
     [dbu [expr {$block_bottom - $gap_foot_depth}]] [dbu [expr {$east_x - $sram_halo}]] [dbu $block_bottom]]
 $foot_blockage setMaxDensity $gap_foot_density

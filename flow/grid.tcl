@@ -128,32 +128,8 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
 }
 puts "grid: $removed shapes of rail stacks removed under [llength $freed_straps] straps beside the SRAM columns: [join $freed_straps {, }]"
 
-# Every rail segment must still reach TopMetal1 through a stack of its own net.
-set orphans {}
-foreach net [list [$block findNet VDD] [$block findNet VSS]] {
-    set stacks {}
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] && [[[$box getBlockVia] getBottomLayer] getName] eq "Metal1"} {
-                lappend stacks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-            }
-        }
-    }
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal1"} continue
-            set fed 0
-            foreach stack $stacks {
-                lassign $stack x y
-                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set fed 1; break }
-            }
-            if {!$fed} { lappend orphans [format "%s rail (%.2f %.2f)-(%.2f %.2f)" [$net getName] \
-                [expr {[$box xMin] / double($dbu_per_um)}] [expr {[$box yMin] / double($dbu_per_um)}] \
-                [expr {[$box xMax] / double($dbu_per_um)}] [expr {[$box yMax] / double($dbu_per_um)}]] }
-        }
-    }
-}
-if {[llength $orphans]} { error "[llength $orphans] rails without a via stack, such as [lrange $orphans 0 4]" }
+source flow/rail_stacks.tcl
+check_rail_stacks $block
 
 # KEEP-OUT
 # The straps above Metal4 may cross the keep-out, but no other shape and no via may enter it.

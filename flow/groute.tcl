@@ -13,6 +13,20 @@ set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 
+# LOGIC BAND STACKS
+# Taken off below the SRAM block where the outline asks for it (flow/rail_stacks.tcl).
+if {[info exists band_stack_step] && $band_stack_step > 1} {
+    source flow/rail_stacks.tcl
+    set block [ord::get_db_block]
+    set dbu_per_um [[ord::get_db_tech] getDbUnitsPerMicron]
+    set sram_bottom [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        expr {[[$inst getBBox] yMin] / double($dbu_per_um)}
+    }]]
+    thin_band_stacks $block $band_stack_step [expr {$sram_bottom - $sram_halo}]
+    check_rail_stacks $block
+}
+
 # GLOBAL ROUTE
 # Every net is routed alike, without timing weights, so that critical nets may step aside from
 # the corners of the SRAM block, where single gcell edges overflowed by one track. Setup is
