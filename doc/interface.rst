@@ -7,9 +7,9 @@ Ports
 
 The top module is ``akialoa_ctr`` with one parameter, ``SPLIT_CAPABLE`` (integer,
 4 to 8, default 4). Every port is active high unless its name ends in ``_n``.
-Every input is registered next to its pin before any logic (the lanes in S1,
-the APB inputs by the APB state machine), and every output except ``scan_out``
-comes straight from a flip-flop. Core-domain inputs are sampled and outputs
+The lane inputs are registered next to their pins before any logic (S1), and
+the APB inputs reach the APB state machine's registers through its decode.
+Every output except ``scan_out`` comes straight from a flip-flop. Core-domain inputs are sampled and outputs
 change at rising edges of ``core_clk``, APB-domain ones at rising edges of
 ``apb_clk``.
 
@@ -162,7 +162,8 @@ change at rising edges of ``core_clk``, APB-domain ones at rising edges of
      - 1
      - core
      - north
-     - MISALIGNED or FRAMING or OVERRUN
+     - MISALIGNED or FRAMING or OVERRUN, with the delays of section Input
+       lanes
    * - ``status_frame``
      - out
      - 1
@@ -274,6 +275,13 @@ and ``status_running`` are given in the specification, section Framing and
 counting. The write latency and the toggle of ``status_write`` are given there in
 section Pipeline and write latency.
 
+MISALIGNED and FRAMING are set, and ``status_error`` rises, at the second
+``core_clk`` rising edge after the cycle at the west pins that causes them (the
+first samples the pins). A drop is counted and sets CONFLICT at the fifth. An
+overrun sets OVERRUN, counts in OVERRUNS and raises ``status_error`` at the
+hand-over edge H, where FRAMES also counts. ``status_error`` falls at the edge at
+which the clear of its last flag takes effect.
+
 Output lanes
 ============
 
@@ -307,8 +315,8 @@ APB accesses
 Every access has a setup phase (``apb_psel`` high, ``apb_penable`` low) and an
 access phase (both high) that lasts until ``apb_pready`` is high.
 ``apb_pready`` and ``apb_pslverr`` are high only in the last cycle of the access
-phase. The block has no minimum or fixed access length, and a testbench must
-wait for ``apb_pready``.
+phase. The access length is not fixed, and a testbench must wait for
+``apb_pready``.
 
 A mapped access crosses into the core through a four-phase request and
 acknowledge handshake:
@@ -328,7 +336,10 @@ The core edge of step 2 comes after ``apb_psel`` rose and at least two
 ``apb_clk`` periods (40 ns) before ``apb_pready`` rises, because the acknowledge
 still has to pass its synchroniser and the state machine's register. A write
 takes effect at that edge. A read returns the register as it stood just before
-that edge, with every field from the same cycle.
+that edge, with every field from the same cycle. At the pins, a read includes
+every event sampled before ``apb_psel`` rose and none sampled in the last 40 ns
+before ``apb_pready`` rises. An event in between may be included or not, for
+each flag and counter on its own.
 
 Writes honour ``apb_pstrb`` per byte lane. Reads ignore ``apb_pstrb``.
 
@@ -357,9 +368,9 @@ synchroniser into ``apb_clk``, so the pin changes at the second or third
 ``apb_clk`` rising edge after a flag or an enable changes. A testbench must
 accept either level inside that window and not expect an exact cycle. The
 interrupt is a level. It stays high until software clears the flag or the
-enable, and it falls with the same delay after that write takes effect, which
-is at the latest one ``apb_clk`` and one ``core_clk`` period after ``apb_pready``
-rises for the write.
+enable. It falls with the same delay after that write takes effect, and has
+fallen at the latest one ``apb_clk`` and one ``core_clk`` period after
+``apb_pready`` rises for the write.
 
 The core reset clears both flags and all three CTRL fields, and the pin falls
 with the same delay. The APB reset holds the pin at 0 and leaves the flags and
@@ -421,6 +432,9 @@ pins before ``apb_psel`` rose is cleared, one sampled after ``apb_pready`` rose 
 kept, and one in between may be either. For a misalignment, a framing error or
 a drop, the event is the cycle at the west pins that caused it. For an overrun
 it is the hand-over edge of the dropped frame, where ``status_frame`` toggles.
+Each flag decides on its own, with its counters, so one cycle may be cleared
+from one flag and kept in another. All drops of one cycle are cleared or kept
+together.
 
 Inside the core, a flag set in the same cycle as its clear stays set, and a
 drop or an overrun in the clearing cycle is counted after the clear (OVERRUNS
@@ -523,11 +537,17 @@ Neither reset clears the held address, write data, strobes, direction or read
 data.
 
 Core reset alone
-   The APB side sees the core reset at once. An access that waits with
-   ``apb_pready`` low when the core reset asserts ends with PSLVERR within two
-   ``apb_clk`` cycles and the request falls. The core's registers are reset, so
-   the access leaves no effect, even when the core had already performed it. A
-   request in the core's synchroniser is cleared with it.
+   One flip-flop on ``apb_clk`` samples the core reset, and every other register
+   of the APB side acts on it at the same edge, the second ``apb_clk`` rising
+   edge after ``core_rst_n`` falls (the third if that flip-flop goes
+   metastable). An access that waits with
+   ``apb_pready`` low when the core reset asserts ends at that edge with
+   PSLVERR, and its request falls there, before the core leaves reset. It ends
+   with OKAY instead if its acknowledge is seen at an earlier edge. The core's
+   registers are reset, so the access leaves no effect, even when the core had
+   already performed it. A request in the core's synchroniser is cleared with
+   it. An access that already shows ``apb_pready`` high when the core reset
+   asserts ends with that response, and the reset then clears what it wrote.
 
 APB reset alone
    The APB side's state machine, request, acknowledge synchroniser and
@@ -543,15 +563,18 @@ Both resets
    request was in the core's synchroniser.
 
 After the core reset
-   An access whose ``apb_psel`` rises within three ``apb_clk`` edges after
-   ``core_rst_n`` rises may end with PSLVERR and no effect, or with OKAY. Every
-   later access ends with OKAY, unless it is an error of the table above.
+   An access whose setup phase is sampled at one of the first four ``apb_clk``
+   rising edges after ``core_rst_n`` rises may end with PSLVERR and no effect,
+   or with OKAY. Every later access ends with OKAY, unless it is an error of the
+   table above.
 
 After the APB reset
-   An access that is in progress when ``apb_rst_n`` rises, or that starts in the
-   first cycles after, waits with ``apb_pready`` low until the APB side has left
-   reset and the acknowledge of any earlier request has fallen. It then
-   completes as any other access.
+   The APB side stays in reset until the second ``apb_clk`` rising edge after
+   ``apb_rst_n`` rises (the third with a metastable first stage). An access that
+   is in progress while the APB side is in reset is answered once the APB side
+   has left reset, as an access that starts then: with PSLVERR in its first
+   cycle if the core is in reset as the APB side sees it, and otherwise after
+   the acknowledge of any earlier request has fallen, as any other access.
 
 Minimum reset length
 --------------------

@@ -378,7 +378,8 @@ The two clocks are asynchronous. Everything crosses between them through
   direction and read data held stable in flip-flops while they cross (a
   qualified crossing),
 - the interrupt register into ``apb_clk`` for ``irq_conflict``,
-- the core reset into ``apb_clk``.
+- the core reset into ``apb_clk``, followed by one flip-flop that samples it
+  (section Resets).
 
 Every crossing carries a maximum delay of one ``core_clk`` period and no hold
 check.
@@ -472,7 +473,8 @@ Resets
 released synchronously in their own clock by ``ctr_reset_sync`` (two flip-flops
 with asynchronous clear). Every flip-flop has an asynchronous reset from its own
 domain's reset synchroniser, except the handshake's held address, write data,
-strobes, direction and read data, which no reset clears. In ``scan_mode`` every
+strobes, direction and read data and the APB side's sample of the core reset,
+which no reset clears. In ``scan_mode`` every
 reset synchroniser passes its pin straight through.
 
 The core reset clears the pipeline, the counters, the framing and frame state
@@ -482,10 +484,21 @@ The core reset clears the pipeline, the counters, the framing and frame state
 domain's reset is asserted, so that every gated flip-flop also sees clock edges
 during the reset. The APB reset clears
 only the APB side, which is its state machine, the request, the acknowledge
-synchroniser and ``irq_conflict``. The APB side also sees the core reset
-through a reset synchroniser clocked by ``apb_clk`` with ``core_rst_n`` on its
-asynchronous clear, so it knows at once that the core is in reset. The outcome of each reset
-at the ports is given in the interface document.
+synchroniser and ``irq_conflict``.
+
+The APB side also takes the core reset, through a reset synchroniser clocked by
+``apb_clk`` with ``core_rst_n`` on its asynchronous clear. The synchroniser's
+output falls as soon as ``core_rst_n`` does, at any instant against
+``apb_clk``, so exactly one flip-flop samples it, and the state machine, the
+request, the response and the held registers read only that flip-flop. They
+all act on the core reset at the same edge, the second ``apb_clk`` rising edge
+after the assertion. A metastable sample has a whole ``apb_clk`` period to
+settle, and at worst delays that edge by one. The release comes through the
+synchroniser's two stages and the sampling flip-flop, so the APB side sees the
+core leave reset at the third ``apb_clk`` rising edge after ``core_rst_n``
+rises (the fourth with a metastable first stage). The sampling flip-flop has no
+reset, so an APB reset keeps the APB side's view of the core. The outcome of
+each reset at the ports is given in the interface document.
 
 Minimum reset length
 --------------------
@@ -493,19 +506,20 @@ Minimum reset length
 Each reset must stay asserted for at least four ``apb_clk`` periods (80 ns), with
 both clocks running. The length comes from the handshake's round trip:
 
-- A core reset during an access. The APB side needs up to two ``apb_clk`` edges
-  (40 ns) to end the access and lower the request. The request must be low at
-  the core's request synchroniser, through its two ``core_clk`` edges (14.3 ns),
-  before the core leaves reset, or the core would start the access again.
-  Together that is 54.3 ns.
+- A core reset during an access. The APB side needs up to three ``apb_clk``
+  edges (60 ns) to end the access and lower the request: one for the sampling
+  flip-flop, one more if it goes metastable, and one for the state machine.
+  The request must be low at the core's request synchroniser, through its two
+  ``core_clk`` edges (14.3 ns), before the core leaves reset, or the core would
+  start the access again. Together that is 74.3 ns.
 - An APB reset during an access. A request already in the core's first
   synchroniser stage completes in the core and its acknowledge must fall before
   the APB side leaves reset. The core sees the request, performs the access,
   raises the acknowledge, sees the request low and lowers the acknowledge in at
   most six ``core_clk`` edges (42.8 ns).
 
-Four ``apb_clk`` periods cover both with one ``apb_clk`` period to spare, and they
-cover the two-flop reset synchronisers of either clock.
+Four ``apb_clk`` periods cover both, with 5.7 ns to spare for the first, and
+they cover the two-flop reset synchronisers of either clock.
 
 Scan
 ====
@@ -513,8 +527,9 @@ Scan
 The block has full scan in 12 chains. Chains 0 to 10 are in the core domain and
 chain 11 in the APB domain. Every chain stays within one domain, the core chains
 are balanced, and no chain ends on the first stage of a synchroniser. The
-synthesized netlist has 6,237 flip-flops with N = 4 (run r01), of which 73 are in
-the APB domain. All scan ports are on the south edge.
+synthesized netlist has 6,247 flip-flops (run r41), of which 74 are in the APB
+domain, and the layout adds 60 spare flip-flops to the core chains. All scan
+ports are on the south edge.
 
 In ``scan_mode`` the reset synchronisers pass the reset pins through, so the
 resets are controlled from the pins. In the ``shift`` mode only ``scan_mode`` is
@@ -565,8 +580,9 @@ Budgets count from the mean clock arrival at the registers (the sign-off's
 50 ps, in every mode. Timing is checked with 5% OCV at the slow (1.08 V,
 125 C), typical and fast corners, with hold also at the fast corner.
 
-Every input is registered next to its pin before any logic, and every output
-except ``scan_out`` comes straight from a flip-flop. In ``func`` mode
+The lane inputs are registered next to their pins before any logic (S1), and the
+APB inputs reach the APB state machine's registers through its decode. Every
+output except ``scan_out`` comes straight from a flip-flop. In ``func`` mode
 ``scan_out`` has a false path because the chains only shift in ``shift``, and
 ``scan_in`` has no path.
 
@@ -793,6 +809,19 @@ which brings utilization to 47.43% (run r05). The rules are:
 The west and east pins lie below the narrow outline's north edge in both
 outlines, so they need not move.
 
+The narrow outline's logic band is 210 um shorter for the same traffic, and two
+settings of its own keep its global route within the adjusted capacity (run
+r40):
+
+- The outer strips have no rows beside the lowest SRAMs within 40 um of the
+  block, up to 70 um above its south edge, where the words along the columns'
+  outer sides turn at the block's foot.
+- In the logic band only every second TopMetal1 strap of each net keeps its
+  rails' via stacks, which take two to four tracks of Metal3 and Metal5 in
+  every gcell of a strap column. Each rail of the band is then fed every 300 um.
+  The stacks are removed at the global route, so placement and the clock tree
+  see the full grid.
+
 Planned size
 ============
 
@@ -868,7 +897,9 @@ so the planned size is corrected to the measured figure of about 50,000 placed
 cells before the clock tree. Nothing was added or removed to reach a count. Most
 of the difference from the unit estimates lies in the six 256-bit lane buffers
 with their load and shift selects, the 24-to-1 energy selects of the crossbar
-and about 5,000 buffers for the fanout limit of 8.
+and about 5,000 buffers for the fanout limit of 8. At the final stage, after the
+clock tree, the repairs and the spare cells, the base outline of release 1.5 has
+58,464 placed cells (run r41).
 
 Note that the locked sign-off limits state a planned size of 64,000 cells, twice
 the requirement's figure. The sign-off's size check is therefore looser than the
