@@ -2,15 +2,15 @@ OUTLINE ?= base
 TOP := akialoa_ctr
 BASE := build/base
 
-# Release 1.4 is built from the RTL. RELEASE=metal makes a metal-only change on 1.4's final
+# Release 1.5 is built from the RTL. RELEASE=metal makes a metal-only change on 1.5's final
 # database of the same outline (flow/metal.mk), in a folder of its own.
-RELEASE ?= 1.4
-ifeq ($(RELEASE),1.4)
+RELEASE ?= 1.5
+ifeq ($(RELEASE),1.5)
 BUILD := build/$(OUTLINE)
 else ifeq ($(RELEASE),metal)
 BUILD := build/$(OUTLINE)-metal
 else
-$(error RELEASE is 1.4 or metal)
+$(error RELEASE is 1.5 or metal)
 endif
 
 CHECK_THREADS ?= 4
@@ -56,7 +56,7 @@ endef
 LAYOUT_FILES := flow/settings.tcl $(OUTLINE_TCL) tools/tools.mk
 STAGE_FILES := flow/open.tcl $(LAYOUT_FILES) $(SDC_FUNC) $(OPT_HOOK)
 
-ifeq ($(RELEASE),1.4)
+ifeq ($(RELEASE),1.5)
 # SYNTHESIS
 # Both outlines use the netlist that the base outline stitched.
 ifeq ($(OUTLINE),base)
@@ -117,7 +117,7 @@ $(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.hash
 $(1): $(BUILD)/$(1)/$(TOP).odb
 endef
 
-ifeq ($(RELEASE),1.4)
+ifeq ($(RELEASE),1.5)
 
 $(eval $(call layout_stage,scanswap,floorplan,,))
 $(eval $(call layout_stage,grid,scanswap,flow/rail_stacks.tcl,))

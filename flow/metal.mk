@@ -1,5 +1,5 @@
 # METAL-ONLY CHANGE
-# A metal-only change on release 1.4's final database of the outline, which make builds first
+# A metal-only change on release 1.5's final database of the outline, which make builds first
 # where it is missing. Included by the Makefile with RELEASE=metal, so BUILD is build/OUTLINE-metal.
 # The tap finder and the connect script hold release 1.3's change, made on release 1.2, and are
 # rewritten for the next one.
@@ -10,10 +10,10 @@ START_FINGERPRINT := views/$(OUTLINE)/fingerprint.txt
 TAP_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 $(START_DEF): FORCE
-	$(MAKE) OUTLINE=$(OUTLINE) RELEASE=1.4 final
+	$(MAKE) OUTLINE=$(OUTLINE) RELEASE=1.5 final
 
 # START
-# The rebuilt 1.4 database must be the one whose base layers were released: its fingerprint
+# The rebuilt 1.5 database must be the one whose base layers were released: its fingerprint
 # (cells, masters, places, orientations and wires) must equal the committed one, or the change
 # stops here.
 $(BUILD)/start/inputs.hash: FORCE | $(START_DEF)
@@ -22,13 +22,13 @@ $(BUILD)/start/inputs.hash: FORCE | $(START_DEF)
 $(BUILD)/start/fingerprint.txt: $(BUILD)/start/inputs.hash
 	flow/fingerprint.py $(START_DEF) --output $@.new > $(@D)/log 2>&1 || { cat $(@D)/log; rm -f $@.new; exit 1; }
 	flow/fingerprint.py $(START_DEF) --check $(START_FINGERPRINT) >> $(@D)/log 2>&1 \
-	    || { cat $(@D)/log; echo "the rebuilt 1.4 database of the $(OUTLINE) outline differs from the released one"; rm -f $@.new; exit 1; }
+	    || { cat $(@D)/log; echo "the rebuilt 1.5 database of the $(OUTLINE) outline differs from the released one"; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
 start: $(BUILD)/start/fingerprint.txt
 
 # TAPS
-# The nets that the change taps, found in 1.4's final netlist by flow/eco_taps.py.
+# The nets that the change taps, found in 1.5's final netlist by flow/eco_taps.py.
 $(BUILD)/taps/inputs.hash: FORCE | $(BUILD)/start/fingerprint.txt
 	$(call stamp,$(BUILD)/start/inputs.hash flow/eco_taps.py,)
 
@@ -39,11 +39,11 @@ $(BUILD)/taps/taps.txt: $(BUILD)/taps/inputs.hash
 taps: $(BUILD)/taps/taps.txt
 
 # CONNECT AND ROUTE
-# Spares are reconnected on a copy of 1.4's final database, and the changed nets routed with every
+# Spares are reconnected on a copy of 1.5's final database, and the changed nets routed with every
 # other net held (flow/metal_plans.sh). The read terms' candidates are ranked by the wire that they
 # add, and the router's detours around held wires decide how slow that wire is, so the first few
 # plans are each built and timed with extracted wires, and the one with the best setup slack over
-# the register block is kept. No other net's wires may differ from 1.4's in any plan.
+# the register block is kept. No other net's wires may differ from 1.5's in any plan.
 PLANS := 0,0 0,1 0,2 0,3 0,4 0,5 0,6 0,7 1,0 2,0
 ROUTE_FILES := flow/metal_plans.sh flow/metal_connect.tcl flow/metal_route.tcl flow/metal_splice.py \
     flow/metal_compare.py flow/metal_patch.tcl flow/metal_time.tcl flow/sram_notches.tcl $(SRAM_PIN_METAL) \
