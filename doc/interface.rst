@@ -9,9 +9,9 @@ The top module is ``akialoa_ctr`` with one parameter, ``SPLIT_CAPABLE`` (integer
 4 to 8, default 4). Every port is active high unless its name ends in ``_n``.
 The lane inputs are registered next to their pins before any logic (S1), and
 the APB inputs reach the APB state machine's registers through its decode.
-Every output except ``scan_out`` comes straight from a flip-flop. Core-domain inputs are sampled and outputs
-change at rising edges of ``core_clk``, APB-domain ones at rising edges of
-``apb_clk``.
+Every output except ``scan_out`` comes straight from a flip-flop. Core-domain
+inputs are sampled and outputs change at rising edges of ``core_clk``,
+APB-domain ones at rising edges of ``apb_clk``.
 
 .. list-table::
    :header-rows: 1
@@ -537,10 +537,10 @@ Neither reset clears the held address, write data, strobes, direction or read
 data.
 
 Core reset alone
-   One flip-flop on ``apb_clk`` samples the core reset, and every other register
-   of the APB side acts on it at the same edge, the second ``apb_clk`` rising
-   edge after ``core_rst_n`` falls (the third if that flip-flop goes
-   metastable). An access that waits with
+   One flip-flop on ``apb_clk`` samples the core reset, and the APB state
+   machine, the request, the response and the held registers all act on it at
+   the same edge, the second ``apb_clk`` rising edge after ``core_rst_n`` falls
+   (the third if that flip-flop goes metastable). An access that waits with
    ``apb_pready`` low when the core reset asserts ends at that edge with
    PSLVERR, and its request falls there, before the core leaves reset. It ends
    with OKAY instead if its acknowledge is seen at an earlier edge. The core's
