@@ -64,3 +64,6 @@ and area the standard-cell area without fill.
    r37, 3c41f22, "signoff --release, both outlines: SIGNOFF PASS", "+0.658, +0.574 ns", 0, "+0.103, +0.096 ns", "0 and 0 tracks", 0, "867,828 and 878,355", r36_release_1_4_make_signoff.rst
    r38, e15b37e, "make signoff, clean checkout: SIGNOFF PASS, both outlines; every project step passed, supply current density at 0.217 and 0.221 of the limit (0.264 and 0.269 at the fast corner's power)", "+0.658, +0.574 ns", 0, "+0.103, +0.096 ns", "0 and 0 tracks", 0, "867,828 and 878,355", r38_release_1_4_current_density.rst
    r39, e15b37e, "power at 7.1286 ns, typical and fast corner; supply current density at 0.192 and 0.196 (0.234 and 0.238 fast)", n/a, n/a, n/a, n/a, n/a, "867,828 and 878,355", r38_release_1_4_current_density.rst
+   r40, dfa80b6 to 5e2e7bf, "1.5, make signoff from a clean clone: base SIGNOFF PASS; narrow overflow, eleven tries at the global route", "+0.699 (base)", 0, "+0.095 (base)", "0 and 1 track (0 in tries j and k)", "0 (base)", "881,677 (base)", r40_release_1_5_layouts.rst
+   r41, 01be21a, "1.5, make signoff from a clean clone: SIGNOFF PASS, both outlines; every project step passed", "+0.699, +0.445 ns", 0, "+0.095, +0.109 ns", "0 and 0 tracks", 0, "881,677 and 877,921", r41_release_1_5_make_signoff.rst
+   r42, 01be21a, "1.5, power at 7.1286 ns and at the fast corner, and current density at 7.1286 ns", n/a, n/a, n/a, n/a, n/a, "881,677 and 877,921", r41_release_1_5_make_signoff.rst
