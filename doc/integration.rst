@@ -8,19 +8,21 @@ the ``narrow`` outline for production. The function, clocking and floorplan are
 in the specification and the ports and registers in the interface document.
 These notes give what the chip needs to place, supply, time and fill the block.
 
-Figures name the run that made them. Release 1.4 lays out both outlines again
-from commit 149c8bd, so that they close with ``core_clk`` at 6.2375 ns
-(160.32 MHz) and keep the function of release 1.3. Run r34 timed both layouts
-with sign-off at that period. Run r35 read their views for the clock, port and
-fill figures of these notes and wrote the generated tables. Release 1.3 is a
-metal-only change of release 1.2, so its clock insertion, port timing, pins and
-abstract geometry are those of run r24 (commit c950569), and its sign-off
-figures those of run r31. These notes give the figures of earlier releases
-only where they compare them with 1.4, or where a figure was not measured
-again for 1.4.
+Figures name the run that made them. Release 1.5 lays out both outlines again
+from commit 01be21a, with the netlist in which one ``apb_clk`` flip-flop
+samples the core reset, and keeps the speed grade of release 1.4 (``core_clk``
+at 6.2375 ns, 160.32 MHz). Run r41 is ``make signoff`` on a clean clone of that
+commit, and gives the sign-off figures of both layouts. The clock, port and
+fill figures and the generated tables come from the views of the same layouts
+(``make integration``), and are also named r41. The power at the 140.28 MHz
+operating clock and at the fast corner comes from sign-off's power check alone
+on these layouts (run r42). Figures of earlier releases appear only where
+these notes compare with them.
 
-The head of main builds only release 1.4. Releases 1.2 and 1.3 build at commit
-9ee5e7c, together with their views and the integration notes that cover them.
+The head of main builds only release 1.5. Release 1.4 was last built and
+signed off from a clean clone of commit e15b37e (run r38), and releases 1.2 and
+1.3 build at commit 9ee5e7c, together with their views and the integration
+notes that cover them.
 
 Views
 =====
@@ -73,7 +75,7 @@ clock arrival lies nearest the mean at every corner (``-reference_pin``). The
 views name the port driver by its cell alone and refer to no file. The make rule
 fails if a view sources a file or names the installation.
 
-.. list-table:: Reference registers of the SDC views (r35)
+.. list-table:: Reference registers of the SDC views (r41)
    :header-rows: 1
 
    * - outline
@@ -81,16 +83,16 @@ fails if a view sources a file or names the installation.
      - reference register clock pin
    * - base
      - ``core_clk``
-     - ``banks[1].accum.towers[1].sum[18]$_DFF_PP0_/CLK``
+     - ``banks[2].accum.write_word[6]$_DFF_PP0_/CLK``
    * - base
      - ``apb_clk``
-     - ``registers.held_data[10]$_DFFE_PP_/CLK``
+     - ``registers.acknowledge_sync.stage_first$_DFF_PP0_/CLK``
    * - narrow
      - ``core_clk``
-     - ``lanes[0].lane_out.out_data[3]$_DFF_PP0_/CLK``
+     - ``tower_map.entries[44].primary_field[1]$_DFFE_PP0P_/CLK``
    * - narrow
      - ``apb_clk``
-     - ``registers.apb_prdata[13]$_DFF_PP0_/CLK``
+     - ``registers.state[0]$_DFFE_PP0P_/CLK``
 
 The ``func`` and ``shift`` views of an outline name the same registers. The
 ``func`` view times ``core_clk`` at the speed grade's period of 6.2375 ns.
@@ -102,17 +104,17 @@ listed, each with its reason, in ``akialoa_ctr_boundary.sdc`` and under Boundary
 exceptions below.
 
 Read back on the views alone at 6.2375 ns, the functional timing of the base is
-+0.443 ns of setup slack at the slow corner and +0.094 ns of hold slack at the
-fast corner. The narrow outline gives +0.436 ns and +0.111 ns (both r35).
-Sign-off's own extraction gives +0.658 ns and +0.103 ns in the base outline and
-+0.574 ns and +0.096 ns in the narrow one (run r34).
++0.445 ns of setup slack at the slow corner and +0.106 ns of hold slack at the
+fast corner. The narrow outline gives +0.360 ns and +0.091 ns (both r41).
+Sign-off's own extraction gives more setup slack (table under Release 1.4).
 
 The LEF and the three Liberty views of each outline are also kept in the
-repository, in ``views/base`` and ``views/narrow``. ``make OUTLINE=<outline>
-views-commit`` copies them there, and sign-off's rebuilt check compares them
-with the views just built. Each file says in its first line that it is
-generated and by which make target. Release 1.3's abstract of each outline
-stays in ``views/base-1.3`` and ``views/narrow-1.3`` as the reference of
+repository, in ``views/base`` and ``views/narrow``, with the spare cell table
+and the fingerprint of the final DEF. ``make OUTLINE=<outline> views-commit``
+copies them there, and sign-off's rebuilt check compares them with the views
+just built. Each file says in its first line that it is generated and by which
+make target. Release 1.3's abstract of each outline stays in
+``views/base-1.3`` and ``views/narrow-1.3`` as the reference of
 ``checks/lef_compare`` (see Release 1.4), and nothing writes there.
 
 Outline
@@ -134,24 +136,30 @@ Outline
      - 540 x 385 at the south-west corner
      - the same
    * - standard cells without fill and decap (um2)
-     - 867,828
-     - 878,355
+     - 881,677
+     - 877,921
+   * - budget of the standard cells (um2)
+     - 927,600
+     - 918,700
    * - SRAMs (um2)
      - 807,826
      - 807,826
    * - utilization, keep-out excluded
-     - 41.52%
-     - 47.85%
+     - 41.86%
+     - 47.84%
    * - utilization over the whole core
-     - 39.58%
-     - 45.37%
+     - 39.91%
+     - 45.36%
 
 Cell areas and utilization are the floorplan check's (over the core,
-sign-off's), on the final layouts of run r36. Utilization is the area of the standard cells
-(without fill and decap) and the SRAMs over the core area less the keep-out,
-which takes 198,010 um2 of the core. The narrow outline gives the DAQ readout
-buffer to the north a full-width strip of 210 um from our north edge. It is laid
-out from the base's stitched netlist.
+sign-off's), on the final layouts of run r41. Utilization is the area of the
+standard cells (without fill and decap) and the SRAMs over the core area less
+the keep-out, which takes 198,010 um2 of the core. The budget is the cell area
+at which utilization would reach its upper bound, 2 points over the planned 41%
+and 47%. The floorplan check fails above it, and growth past it would need a
+new plan. The narrow outline gives the DAQ readout buffer to the north a
+full-width strip of 210 um from our north edge. It is laid out from the base's
+stitched netlist.
 
 Pins
 ====
@@ -226,29 +234,32 @@ grid. Below the straps the block has Metal5 west-east straps, denser over the
 SRAM rows, and Metal1 followpins with via stacks to TopMetal1. The two straps
 within 40 um of an SRAM column's side (VDD at x = 1,315.08 um and VSS at
 x = 2,140.08 um) have no stacks to the rails, which keeps their tracks for the
-channels' words; every rail reaches TopMetal1 through the other straps of its
-net.
+channels' words. In the narrow outline the rails of the logic band, below the
+SRAM block, have stacks only under every second strap of each net, because the
+crossbar's west-east words need the Metal3 and Metal5 tracks that the stacks
+take at every strap column. Every rail reaches TopMetal1 through at least one
+stack of its own net, which the flow checks.
 
 The static drop limit is 3% per rail, 36 mV at 1.2 V, from the chip's supply to
 the cells. The drops of the chip and the block add, so the limit is shared. The
 block takes at most 1.5% (18 mV) from its TopMetal1 pins and leaves 1.5% to the
 chip's grid down to the straps.
 
-.. list-table::
+.. list-table:: Static drop (r41)
    :header-rows: 1
 
    * - outline
      - block's share
-     - measured drop, release 1.3 (r31)
-     - measured drop, release 1.4
+     - measured drop
+     - at the power of
    * - base
      - 1.5% (18 mV)
-     - 0.130% (1.56 mV)
-     - 0.129% (1.54 mV) at 46.23 mW (r35)
+     - 0.206% (2.48 mV)
+     - 46.23 mW
    * - narrow
      - 1.5% (18 mV)
-     - 0.188% (2.25 mV)
-     - 0.219% (2.62 mV) at 47.27 mW (r35)
+     - 0.359% (4.31 mV)
+     - 46.61 mW
 
 Sign-off computes the drop with ideal supplies on the TopMetal1 pins (16 shapes
 of VDD and 17 of VSS in the base outline), at the power of its simulated
@@ -256,15 +267,31 @@ workload at the signed-off period of 6.2375 ns. That power is taken over the
 workload's traffic, where every lane is valid. The window is in ns, so it
 depends on the period. ``flow/capture_duty.py`` finds it from 5,954.2 to
 14,936.9 ns on the workload run at 6.2375 ns, which is 1,441 ``core_clk``
-edges, and from 6,475.8 to 16,597.5 ns on the run at 7.1286 ns. The power of
-release 1.4 at both clocks is given under Release 1.4.
+edges, and from 6,475.8 to 16,597.5 ns on the run at 7.1286 ns.
 
-Over the whole run, map writes and register reads included, release 1.1 drew
-24.13 mW (base) and 24.02 mW (narrow) at the typical corner (run r16). This was
-not measured again for release 1.2 or later. The spare cells drew 0.666 mW of
-each outline's power in the traffic window of release 1.2 (run r24), since
-their flip-flops and gates are clocked in every mode. This was not measured
-again for release 1.4.
+.. list-table:: Power in the workload's traffic window, typical corner (mW)
+   :header-rows: 1
+
+   * - outline
+     - 160.32 MHz, grade window (r41)
+     - goal at 160.32 MHz
+     - 140.28 MHz, operating window (r42)
+   * - base
+     - 46.233
+     - 48.49
+     - 40.988
+   * - narrow
+     - 46.609
+     - 48.73
+     - 41.318
+
+The figure at 160.32 MHz is sign-off's, in the grade's window. Its goal is
+release 1.3's figure times the clock ratio 8/7 plus 3% for sizing. The figure
+at 140.28 MHz comes from sign-off's power check alone on the same layouts, with
+the constraints and the workload at 7.1286 ns and that period's window
+(``make OUTLINE=<outline> power-operating``). The power over the whole workload
+run, map writes and register reads included, and the share of the spare cells
+were not measured for release 1.5.
 
 Supply current density
 ----------------------
@@ -284,7 +311,7 @@ with the currents scaled to the fast corner (1.32 V, -40 C) by the ratio
 of the block's power there, from sign-off's power check alone on the same
 workload and window, to its power at the typical corner.
 
-.. list-table:: Worst current density over its limit, release 1.4 (r38 at 6.2375 ns, r39 at 7.1286 ns)
+.. list-table:: Worst current density over its limit (r41, at 7.1286 ns with the power of r42)
    :header-rows: 1
 
    * - outline
@@ -293,49 +320,53 @@ workload and window, to its power at the typical corner.
      - typical, 7.1286 ns
      - fast, 7.1286 ns
    * - base: current scale
-     - 1 (46.232 mW)
-     - 1.2180 (56.313 mW)
-     - 0.8864 (40.981 mW)
-     - 1.0798 (49.922 mW)
+     - 1 (46.233 mW)
+     - 1.2178 (56.303 mW)
+     - 0.8866 (40.988 mW)
+     - 1.0798 (49.921 mW)
    * - base: worst ratio (margin)
-     - 0.217 (x4.62)
-     - 0.264 (x3.79)
-     - 0.192 (x5.21)
-     - 0.234 (x4.28)
+     - 0.321 (x3.12)
+     - 0.391 (x2.56)
+     - 0.285 (x3.51)
+     - 0.347 (x2.89)
    * - narrow: current scale
-     - 1 (47.272 mW)
-     - 1.2170 (57.529 mW)
-     - 0.8864 (41.904 mW)
-     - 1.0789 (51.001 mW)
+     - 1 (46.609 mW)
+     - 1.2164 (56.694 mW)
+     - 0.8865 (41.318 mW)
+     - 1.0784 (50.263 mW)
    * - narrow: worst ratio (margin)
-     - 0.221 (x4.53)
-     - 0.269 (x3.72)
-     - 0.196 (x5.11)
-     - 0.238 (x4.19)
+     - 0.273 (x3.66)
+     - 0.332 (x3.01)
+     - 0.242 (x4.13)
+     - 0.295 (x3.39)
 
 The scale is the block's power in that column over its power in the drop run
-(typical corner, 6.2375 ns); each power is sign-off's power check on the
-workload's traffic window at that clock (``make current-density-fast`` and
-``make current-density-operating``). The margin is the limit over the worst
-density: at the grade the grid keeps at least 3.7 times its current in both
-outlines, and at the operating clock 4.2 times, at the fast corner's power.
+(typical corner, 6.2375 ns). Each power is sign-off's power check on the
+workload's traffic window at that clock, and the check scales every current by
+it (``make current-density-fast`` and ``make current-density-operating``). The
+margin is the limit over the worst density. At the grade the grid keeps at
+least 2.5 times its current in both outlines, and at the operating clock 2.8
+times, at the fast corner's power.
 
-The worst piece in both outlines is a Metal1 rail (0.44 um) beside the via stack
-that feeds it, at 0.095 mA (base, VSS at x = 1,690 um, y = 1,425 um) and 0.097
-mA (narrow, VSS at x = 551 um, y = 1,017 um). The via stacks from the rails to
-TopMetal1 carry up to 0.11 mA, which is 0.028 of the limit on Via1 to Via4 (10
-cuts) and 0.020 on TopVia1 (4 cuts). The Metal5 straps over the SRAMs reach
-0.004 of their limit and the SRAMs' Metal4 supply pins 0.003. The currents in
-the TopMetal1 straps are zero in the tables, since the straps are the block's
-pins and the drop takes them as ideal supplies. Their current comes from the
-chip's grid: even the whole block's current at the fast corner's power, 47.9 mA
-in the narrow outline, in one 4 um strap would be 0.80 of its 60 mA limit. The
-currents are scaled by the ratio of the powers. The supply current itself grows
-less, since the same power is drawn at 1.32 V instead of 1.2 V, so the
-fast-corner figures hold about 10% of margin beyond what they show. The LEF
-gives its limits without a temperature, and the figures compare with them as
-written; a chip whose rules derate the limits at its junction temperature scales
-these margins by that derating.
+The worst piece of each outline is a VDD Metal1 rail (0.44 um) beside the via
+stack that feeds it. In the base outline it lies in bank 7's channel, at the
+strap at x = 1,465 um (y = 1,633 um), and carries 0.141 mA. In the narrow
+outline it lies in the logic band, at the strap at x = 1,015 um (y = 151 um),
+and carries 0.120 mA, since there only every second strap of each net keeps
+its stacks (see Power). The via stacks from the rails to TopMetal1 carry up to
+0.115 mA in the base and 0.130 mA in the narrow outline, which is at most
+0.032 of the limit on Via1 to Via4 (10 cuts) and 0.023 on TopVia1 (4 cuts).
+The Metal5 straps over the SRAMs reach 0.004 of their limit and the SRAMs'
+Metal4 supply pins 0.003. The currents in the TopMetal1 straps are zero in the
+tables, since the straps are the block's pins and the drop takes them as ideal
+supplies. Their current comes from the chip's grid: even the whole block's
+current at the fast corner's power, 47.2 mA in the narrow outline, in one 4 um
+strap would be 0.79 of its 60 mA limit. The currents are scaled by the ratio of
+the powers. The supply current itself grows less, since the same power is drawn
+at 1.32 V instead of 1.2 V, so the fast-corner figures hold about 10% of margin
+beyond what they show. The LEF gives its limits without a temperature, and the
+figures compare with them as written. A chip whose rules derate the limits at
+its junction temperature scales these margins by that derating.
 
 Not checked: signal and clock nets carry alternating current, for which the
 technology LEF gives no limit, so neither sign-off nor the project checks their
@@ -353,7 +384,7 @@ block's clock pin to the clock pins of the flip-flops, as the mean of the early
 and late arrival with 5% OCV, in the views with their parasitics. The spread is
 the latest less the earliest flip-flop.
 
-.. list-table::
+.. list-table:: Clock insertion delay (r41)
    :header-rows: 1
 
    * - outline
@@ -366,97 +397,95 @@ the latest less the earliest flip-flop.
    * - base
      - ``core_clk``
      - slow
-     - 2.143
-     - 2.072
-     - 2.268
-     - 0.195
+     - 2.206
+     - 2.135
+     - 2.328
+     - 0.193
    * - base
      - ``core_clk``
      - typical
-     - 1.324
-     - 1.273
-     - 1.428
-     - 0.155
+     - 1.370
+     - 1.315
+     - 1.450
+     - 0.134
    * - base
      - ``core_clk``
      - fast
-     - 0.859
-     - 0.819
-     - 0.948
-     - 0.129
+     - 0.896
+     - 0.852
+     - 0.950
+     - 0.098
    * - base
      - ``apb_clk``
      - slow
-     - 0.567
-     - 0.560
-     - 0.580
-     - 0.021
+     - 0.563
+     - 0.559
+     - 0.573
+     - 0.013
    * - base
      - ``apb_clk``
      - typical
      - 0.349
-     - 0.345
-     - 0.358
-     - 0.013
+     - 0.348
+     - 0.353
+     - 0.006
    * - base
      - ``apb_clk``
      - fast
-     - 0.226
-     - 0.223
-     - 0.232
-     - 0.010
+     - 0.227
+     - 0.225
+     - 0.229
+     - 0.003
    * - narrow
      - ``core_clk``
      - slow
-     - 2.108
-     - 2.022
-     - 2.215
-     - 0.193
+     - 2.031
+     - 1.951
+     - 2.146
+     - 0.195
    * - narrow
      - ``core_clk``
      - typical
-     - 1.316
-     - 1.259
-     - 1.397
-     - 0.137
+     - 1.265
+     - 1.199
+     - 1.356
+     - 0.156
    * - narrow
      - ``core_clk``
      - fast
-     - 0.863
-     - 0.823
-     - 0.933
-     - 0.109
+     - 0.835
+     - 0.776
+     - 0.906
+     - 0.130
    * - narrow
      - ``apb_clk``
      - slow
-     - 0.595
-     - 0.586
-     - 0.614
-     - 0.028
+     - 0.506
+     - 0.497
+     - 0.512
+     - 0.015
    * - narrow
      - ``apb_clk``
      - typical
-     - 0.368
-     - 0.364
-     - 0.376
-     - 0.012
-   * - narrow
-     - ``apb_clk``
-     - fast
-     - 0.237
-     - 0.234
-     - 0.240
+     - 0.325
+     - 0.322
+     - 0.328
      - 0.006
+   * - narrow
+     - ``apb_clk``
+     - fast
+     - 0.225
+     - 0.224
+     - 0.226
+     - 0.003
 
-Figures of run r35. Both outlines have 6,233 flip-flops on ``core_clk``, 60 of
-them spare, and 73 on ``apb_clk``. Release 1.3's OVERRUN_IRQ_ENABLE register,
-a spare flip-flop in 1.3, is a flip-flop of the netlist in 1.4, so no spare
-flip-flop is used.
+Both outlines have 6,233 flip-flops on ``core_clk``, 60 of them spare, and 74
+on ``apb_clk`` (r41). No spare flip-flop is used.
 
 The sixteen SRAM clock pins are clocked ahead of the flip-flops, as planned, so
 that the read path gains time and the hold at the SRAM inputs is eased.
 
-.. list-table::
+.. list-table:: SRAM clock pins (r41)
    :header-rows: 1
 
    * - outline
@@ -466,40 +495,41 @@ that the read path gains time and the hold at the SRAM inputs is eased.
      - ahead of the flip-flops' mean (ns)
    * - base
      - slow
-     - 1.209 to 1.299
-     - 0.091
-     - 0.843 to 0.934
+     - 1.258 to 1.534
+     - 0.276
+     - 0.672 to 0.949
    * - base
      - typical
-     - 0.750 to 0.810
-     - 0.060
-     - 0.513 to 0.574
+     - 0.779 to 0.967
+     - 0.187
+     - 0.403 to 0.590
    * - base
      - fast
-     - 0.490 to 0.537
-     - 0.047
-     - 0.322 to 0.369
+     - 0.511 to 0.641
+     - 0.130
+     - 0.255 to 0.385
    * - narrow
      - slow
-     - 1.191 to 1.291
-     - 0.100
-     - 0.817 to 0.917
+     - 1.080 to 1.247
+     - 0.167
+     - 0.784 to 0.950
    * - narrow
      - typical
-     - 0.758 to 0.825
-     - 0.068
-     - 0.491 to 0.558
+     - 0.668 to 0.794
+     - 0.126
+     - 0.472 to 0.597
    * - narrow
      - fast
-     - 0.507 to 0.556
-     - 0.049
-     - 0.306 to 0.356
+     - 0.439 to 0.533
+     - 0.094
+     - 0.302 to 0.396
 
-Figures of run r35. These leads are taken between mean arrivals. The
-specification (Speed grade) takes the lead with the 5% OCV on both clock paths,
-and sign-off then puts it at 0.69 to 0.80 ns at the slow corner in the base
-outline (run r34). The worst SRAM read path has +0.728 ns of setup slack in the
-base and +0.702 ns in the narrow outline at 6.2375 ns (r34).
+These leads are taken between mean arrivals in the views. The flow's report,
+which takes each SRAM's late arrival with the 5% derate against the
+flip-flops' mean, puts them at 0.51 to 0.81 ns in the base and 0.64 to 0.82 ns
+in the narrow outline at the slow corner (r41). The specification (Speed grade)
+derives the bounds of the lead from that report. In the base outline the SRAMs
+of banks 3 and 7 have the least lead, 0.51 to 0.54 ns.
 
 Port timing
 ===========
@@ -518,7 +548,7 @@ since the block's registers see the edge later than its pin. An output is valid
 at the latest time after its edge and holds its previous value until the
 earliest time.
 
-.. list-table:: Inputs, ns after the edge at the clock pin (slow / typical / fast)
+.. list-table:: Inputs, ns after the edge at the clock pin (slow / typical / fast), r41
    :header-rows: 1
 
    * - outline
@@ -529,25 +559,25 @@ earliest time.
    * - base
      - ``in_*``
      - 2.85 ns, ``core_clk``
-     - 6.506 / 6.354 / 6.232
-     - 1.337 / 0.848 / 0.564
+     - 6.787 / 6.481 / 6.311
+     - 1.411 / 0.884 / 0.586
    * - base
      - APB inputs
      - 10 ns, ``apb_clk``
-     - 17.565 / 18.413 / 18.913
-     - 0.184 / 0.136 / 0.099
+     - 17.663 / 18.486 / 18.953
+     - 0.170 / 0.132 / 0.097
    * - narrow
      - ``in_*``
      - 2.85 ns, ``core_clk``
-     - 6.228 / 6.216 / 6.198
-     - 1.450 / 0.923 / 0.622
+     - 6.473 / 6.305 / 6.213
+     - 1.233 / 0.788 / 0.540
    * - narrow
      - APB inputs
      - 10 ns, ``apb_clk``
-     - 17.458 / 18.394 / 18.904
-     - 0.202 / 0.150 / 0.108
+     - 17.908 / 18.661 / 19.092
+     - 0.110 / 0.109 / 0.099
 
-.. list-table:: Outputs, ns after the edge at the clock pin (slow / typical / fast)
+.. list-table:: Outputs, ns after the edge at the clock pin (slow / typical / fast), r41
    :header-rows: 1
 
    * - outline
@@ -558,31 +588,32 @@ earliest time.
    * - base
      - ``out_*``, ``status_*``
      - 3.2 ns, ``core_clk``
-     - 3.828 / 2.321 / 1.478
-     - 2.752 / 1.683 / 1.084
+     - 4.014 / 2.438 / 1.570
+     - 2.946 / 1.825 / 1.190
    * - base
      - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq_conflict``
      - 10 ns, ``apb_clk``
-     - 2.902 / 1.712 / 1.040
-     - 1.046 / 0.642 / 0.417
+     - 2.920 / 1.724 / 1.045
+     - 1.012 / 0.627 / 0.410
    * - narrow
      - ``out_*``, ``status_*``
      - 3.2 ns, ``core_clk``
-     - 3.836 / 2.337 / 1.485
-     - 2.887 / 1.784 / 1.159
+     - 3.828 / 2.323 / 1.451
+     - 2.515 / 1.552 / 1.018
    * - narrow
      - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq_conflict``
      - 10 ns, ``apb_clk``
-     - 2.856 / 1.690 / 1.028
-     - 1.078 / 0.663 / 0.428
+     - 2.632 / 1.574 / 0.976
+     - 0.950 / 0.598 / 0.402
 
-Figures of run r35, with ``core_clk`` at 6.2375 ns. The latest arrival of the
+The figures are taken with ``core_clk`` at 6.2375 ns. The latest arrival of the
 lane inputs counts to the next edge, so it lies 0.891 ns later when the chip
 times the block at its operating period of 7.1286 ns. The other figures do not
 depend on the period. Against the budgets, the least setup slack at a port is
-1.046 ns in the base and 1.020 ns in the narrow outline, both at the lane
-outputs at the slow corner. The least hold slack is 0.111 ns in the base and
-0.114 ns in the narrow outline, both at the APB inputs at the fast corner.
+0.901 ns in the base and 0.986 ns in the narrow outline, both at the lane
+outputs at the slow corner. The least hold slack is 0.114 ns in the base, at
+the APB inputs, and 0.091 ns in the narrow outline, at the lane outputs, both
+at the fast corner.
 
 In the ``shift`` mode every port but ``scan_mode`` has a 10 ns input or output
 budget on its 20 ns clock, and ``scan_en`` is timed with it. The shift view gives
@@ -611,10 +642,12 @@ the block instance's pins, in the ``func`` mode unless stated.
        and every clock gate follows its functional enable
    * - func
      - ``set_max_delay 6.2375 -ignore_clock_latency -from [get_ports {core_rst_n apb_rst_n}]``
-     - both resets are asserted asynchronously and reach only the clears of
-       their reset synchronisers (``core_rst_n`` also the one on the APB side),
-       which take care of the release. The bound keeps the pin-to-clear wiring
-       short.
+     - both resets are asserted asynchronously and reach the clears of their
+       reset synchronisers, which take care of the release. ``core_rst_n`` also
+       clears a reset synchroniser on the APB side, whose output reaches the D
+       pin of one ``apb_clk`` flip-flop, the only register that samples the
+       assertion. The bound keeps the wiring from the pins to the clears and to
+       that D pin short.
    * - func
      - ``set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]``
      - an input with no clock has no hold to meet
@@ -627,10 +660,10 @@ the block instance's pins, in the ``func`` mode unless stated.
      - the tester keeps scan mode on for the whole test, so the resets come
        straight from their pins
 
-Inside the block the reset pins reach their clears within 1.433 ns at the slow
-corner in the base and 0.999 ns in the narrow outline, against the bound of one
-``core_clk`` period of 6.2375 ns (r35). The clock crossings inside the block carry their own
-bounds and need nothing at the chip.
+Inside the block the paths from the reset pins end within 1.115 ns at the slow
+corner in the base and 1.061 ns in the narrow outline, against the bound of one
+``core_clk`` period of 6.2375 ns (r41). The clock crossings inside the block
+carry their own bounds and need nothing at the chip.
 
 Resets
 ======
@@ -652,8 +685,8 @@ clocks run at 50 MHz with ``scan_mode`` held at 1. ``scan_en`` also drives the
 test enable of every clock gate. In ``scan_mode`` the resets come straight from
 their pins. The chain lengths of each outline are listed under Generated
 tables. Both outlines have 566 flip-flops in each of chains 0, 5 and 8, 567 in
-each of chains 1, 4, 6, 7, 9 and 10, 565 in chain 2, 568 in chain 3 and 73 in
-chain 11 (r35). The 60 spare flip-flops are on the ``core_clk`` chains.
+each of chains 1, 3, 6, 7, 9 and 10, 565 in chain 2, 568 in chain 4 and 74 in
+chain 11 (r41). The 60 spare flip-flops are on the ``core_clk`` chains.
 
 Spare cells
 ===========
@@ -666,7 +699,9 @@ lies within 150 um of an island's centre. None lies in an SRAM channel, within
 the keep-out. Three islands stand in the column gap, the only rows that no
 other island reaches. Both outlines hold the same cells under the same names,
 each placed on its own rows, and ``views/<outline>/spares.csv`` lists every one
-with its cell, place and island (written by ``make views``).
+with its cell, place and island (written by ``make views``). No spare cell is
+used, so every island holds its full set, 570 spare cells in each outline
+(r41).
 
 .. list-table:: One island, ``spare_<island>_*``
    :header-rows: 1
@@ -707,6 +742,12 @@ wire that breaks the antenna rule is mended with the island's diodes or by a
 change of layer. The check ``checks/spare_check`` counts the spares of each
 kind in each island, their ties, clocks and chains, and their spread.
 
+A metal-only change starts from the outline's final database, whose
+fingerprint is committed in ``views/<outline>/fingerprint.txt``, and is built
+in ``build/<outline>-metal`` (``make RELEASE=metal``). These scripts were not
+run on release 1.4 or 1.5, and their tap finder and connect script still hold
+release 1.3's change.
+
 The SRAM's abstract ends each Metal2 pin 0.26 um inside the macro, while its
 layout carries the pin's Metal2 0.26 um further in. A route that ends a wire in
 that band beside a pin of the same net leaves a Metal2 notch that the router
@@ -716,28 +757,31 @@ gaps and must run after the route of a metal-only change too.
 Release 1.4
 ===========
 
-Release 1.4 is a speed grade of release 1.3. Both outlines are laid out again,
-as new base layers, so that they close at the slow corner with ``core_clk`` at
-6.2375 ns (160.32 MHz), four times the bunch clock. The chip's production test
-screens every part at that clock, so each part shipped keeps about 14% of
-frequency margin at its 140.28 MHz operating clock. This is a new layout and
-not a metal change, so every mask of the block changes.
+Release 1.4 made the block a speed grade of release 1.3, and release 1.5 keeps
+it. Both outlines close at the slow corner with ``core_clk`` at 6.2375 ns
+(160.32 MHz), four times the bunch clock. The chip's production test screens
+every part at that clock, so each part shipped keeps about 14% of frequency
+margin at its 140.28 MHz operating clock.
 
-.. list-table:: Sign-off slack at 6.2375 ns (r34)
+.. list-table:: Sign-off slack at 6.2375 ns (r41)
    :header-rows: 1
 
    * - outline
      - setup (ns)
-     - hold (ns)
+     - hold, worst of both modes (ns)
      - worst SRAM read (ns)
    * - base
-     - +0.658
-     - +0.103
-     - +0.728
+     - +0.699
+     - +0.095
+     - +0.711
    * - narrow
-     - +0.574
-     - +0.096
-     - +0.702
+     - +0.445
+     - +0.109
+     - +0.445
+
+The narrow outline's worst setup path is an SRAM read, from bank 0's
+``A_DOUT[0]`` to its read register. In the base outline it runs through the
+crossbar, 0.012 ns below the worst SRAM read.
 
 Screen
 ------
@@ -754,53 +798,78 @@ stays at 50 MHz, and scan capture at speed is not part of the grade.
 Function and firmware
 ---------------------
 
-The function is release 1.3's, so the firmware facts of 1.3 hold:
+The registers are those of release 1.3, so the firmware facts of 1.3 hold:
 
 - CTRL[2] OVERRUN_IRQ_ENABLE is read and write, written with byte lane 0 and
   cleared by the core reset.
 - ``irq_conflict`` is high while CONFLICT and IRQ_ENABLE are both 1, or OVERRUN
   and OVERRUN_IRQ_ENABLE are both 1. With CTRL[2] at 0 it behaves as in 1.2.
-- PARAM reads 0x14 (METAL_REVISION 1), as in 1.3, and 0x04 in 1.2. Software can
-  therefore tell 1.2 from the later releases, but not 1.3 from 1.4.
+- PARAM reads 0x14 (METAL_REVISION 1), and 0x04 in 1.2. Software can
+  therefore tell 1.2 from the later releases, but not 1.3, 1.4 and 1.5 apart.
 
 Abstract
 --------
 
 The outlines, the keep-out, the pins and the abstract geometry are those of
-1.3, which are those of 1.2. ``checks/lef_compare`` holds each outline's 1.4
+1.3, which are those of 1.2. ``checks/lef_compare`` holds each outline's
 abstract (``views/<outline>/akialoa_ctr.lef``) to the committed 1.3 one
 (``views/<outline>-1.3/akialoa_ctr.lef``). They are equal in size, pins (names,
-directions, uses, layers and rectangles), obstructions and supply pins. Only
-the ANTENNA statements differ, because they come from the new routing.
+directions, uses, layers and rectangles), obstructions and supply pins (r41).
+Only the ANTENNA statements differ, because they come from the routing.
 
-.. list-table:: ANTENNA statements in the abstract (r35)
+.. list-table:: ANTENNA statements in the abstract
    :header-rows: 1
 
    * - outline
      - release 1.3
-     - release 1.4
+     - release 1.5 (r41)
    * - base
      - 1,897
-     - 1,792
+     - 1,985
    * - narrow
      - 2,037
-     - 1,960
+     - 1,987
 
 The chip floorplan therefore takes the block unchanged, but the chip's antenna
-check must read the new figures from the 1.4 abstract. The Liberty, SPEF,
-netlist, SDC and GDS views are all new, and the SDC views refer to new
-reference registers (see Views).
+check must read the figures of the abstract that it places.
 
-Timing against release 1.3
+Release 1.5
+===========
+
+Release 1.5 differs from release 1.4 only in how the APB side takes the core
+reset. One ``apb_clk`` flip-flop samples it, and every other APB register acts
+on it at the same edge. The interface document (Resets during APB transfers)
+gives every outcome. Those that differ from release 1.4 are:
+
+- An access that waits with ``apb_pready`` low when the core reset asserts ends
+  at the second ``apb_clk`` rising edge after ``core_rst_n`` falls (the third if
+  the sampling flip-flop goes metastable), with PSLVERR, or with OKAY if its
+  acknowledge was seen at an earlier edge.
+- An access whose setup phase is sampled at one of the first four ``apb_clk``
+  rising edges after ``core_rst_n`` rises may end with PSLVERR and no effect, or
+  with OKAY.
+
+Each reset must still be held for at least 80 ns (see Resets). Every other port
+and register behaves as in release 1.4, and PARAM still reads 0x14, so software
+cannot tell 1.5 from 1.4 by PARAM.
+
+Both outlines are new layouts of one new netlist, so every mask of the block
+changes, and the chip must take every view of release 1.5: the GDS, the LEF
+with its new antenna figures (see Release 1.4), the Liberty, SPEF, netlist and
+SDC views, whose reference registers are new (see Views), and the boundary
+exceptions, whose reason for the reset bound now names the sampling flip-flop.
+The outlines, keep-out, pins and abstract geometry do not change, so the chip
+floorplan takes the block as it is.
+
+Timing against release 1.4
 --------------------------
 
-The tables compare the clock insertion and the port timing of the 1.4 views
-(run r35, ``core_clk`` at 6.2375 ns) with those of 1.3, which are the figures
-of run r24 at 7.1286 ns. Each figure is defined as under Clocks and Port
-timing. Moves over 0.1 ns are in bold, and the chip must re-time each of them
-with the release 1.4 views.
+The tables compare the clock insertion and the port timing of the 1.5 views
+(run r41) with those of 1.4 (run r35), both with ``core_clk`` at 6.2375 ns.
+Each figure is defined as under Clocks and Port timing. Moves over 0.1 ns are
+in bold, and the chip must re-time each of them with the release 1.5 views.
 
-.. list-table:: Clock insertion delay, release 1.3 -> release 1.4 (difference), ns
+.. list-table:: Clock insertion delay, release 1.4 -> release 1.5 (difference), ns
    :header-rows: 1
 
    * - outline
@@ -813,89 +882,89 @@ with the release 1.4 views.
    * - base
      - ``core_clk``
      - slow
-     - **1.924 -> 2.143 (+0.219)**
-     - **1.845 -> 2.072 (+0.227)**
-     - **2.040 -> 2.268 (+0.228)**
-     - 0.195 -> 0.195 (+0.000)
+     - 2.143 -> 2.206 (+0.063)
+     - 2.072 -> 2.135 (+0.063)
+     - 2.268 -> 2.328 (+0.060)
+     - 0.195 -> 0.193 (-0.002)
    * - base
      - ``core_clk``
      - typical
-     - **1.210 -> 1.324 (+0.114)**
-     - **1.150 -> 1.273 (+0.123)**
-     - **1.290 -> 1.428 (+0.138)**
-     - 0.140 -> 0.155 (+0.015)
+     - 1.324 -> 1.370 (+0.046)
+     - 1.273 -> 1.315 (+0.042)
+     - 1.428 -> 1.450 (+0.022)
+     - 0.155 -> 0.134 (-0.021)
    * - base
      - ``core_clk``
      - fast
-     - 0.804 -> 0.859 (+0.055)
-     - 0.754 -> 0.819 (+0.065)
-     - 0.863 -> 0.948 (+0.085)
-     - 0.109 -> 0.129 (+0.020)
+     - 0.859 -> 0.896 (+0.037)
+     - 0.819 -> 0.852 (+0.033)
+     - 0.948 -> 0.950 (+0.002)
+     - 0.129 -> 0.098 (-0.031)
    * - base
      - ``apb_clk``
      - slow
-     - 0.595 -> 0.567 (-0.028)
-     - 0.587 -> 0.560 (-0.027)
-     - 0.611 -> 0.580 (-0.031)
-     - 0.024 -> 0.021 (-0.003)
+     - 0.567 -> 0.563 (-0.004)
+     - 0.560 -> 0.559 (-0.001)
+     - 0.580 -> 0.573 (-0.007)
+     - 0.021 -> 0.013 (-0.008)
    * - base
      - ``apb_clk``
      - typical
-     - 0.366 -> 0.349 (-0.017)
-     - 0.361 -> 0.345 (-0.016)
-     - 0.380 -> 0.358 (-0.022)
-     - 0.020 -> 0.013 (-0.007)
+     - 0.349 -> 0.349 (+0.000)
+     - 0.345 -> 0.348 (+0.003)
+     - 0.358 -> 0.353 (-0.005)
+     - 0.013 -> 0.006 (-0.007)
    * - base
      - ``apb_clk``
      - fast
-     - 0.234 -> 0.226 (-0.008)
-     - 0.226 -> 0.223 (-0.003)
-     - 0.249 -> 0.232 (-0.017)
-     - 0.023 -> 0.010 (-0.013)
+     - 0.226 -> 0.227 (+0.001)
+     - 0.223 -> 0.225 (+0.002)
+     - 0.232 -> 0.229 (-0.003)
+     - 0.010 -> 0.003 (-0.007)
    * - narrow
      - ``core_clk``
      - slow
-     - 2.137 -> 2.108 (-0.029)
-     - 2.061 -> 2.022 (-0.039)
-     - 2.252 -> 2.215 (-0.037)
-     - 0.191 -> 0.193 (+0.002)
+     - 2.108 -> 2.031 (-0.077)
+     - 2.022 -> 1.951 (-0.071)
+     - 2.215 -> 2.146 (-0.069)
+     - 0.193 -> 0.195 (+0.002)
    * - narrow
      - ``core_clk``
      - typical
-     - 1.329 -> 1.316 (-0.013)
-     - 1.278 -> 1.259 (-0.019)
-     - 1.413 -> 1.397 (-0.016)
-     - 0.135 -> 0.137 (+0.002)
+     - 1.316 -> 1.265 (-0.051)
+     - 1.259 -> 1.199 (-0.060)
+     - 1.397 -> 1.356 (-0.041)
+     - 0.137 -> 0.156 (+0.019)
    * - narrow
      - ``core_clk``
      - fast
-     - 0.872 -> 0.863 (-0.009)
-     - 0.836 -> 0.823 (-0.013)
-     - 0.934 -> 0.933 (-0.001)
-     - 0.098 -> 0.109 (+0.011)
+     - 0.863 -> 0.835 (-0.028)
+     - 0.823 -> 0.776 (-0.047)
+     - 0.933 -> 0.906 (-0.027)
+     - 0.109 -> 0.130 (+0.021)
    * - narrow
      - ``apb_clk``
      - slow
-     - **0.851 -> 0.595 (-0.256)**
-     - **0.847 -> 0.586 (-0.261)**
-     - **0.854 -> 0.614 (-0.240)**
-     - 0.007 -> 0.028 (+0.021)
+     - 0.595 -> 0.506 (-0.089)
+     - 0.586 -> 0.497 (-0.089)
+     - **0.614 -> 0.512 (-0.102)**
+     - 0.028 -> 0.015 (-0.013)
    * - narrow
      - ``apb_clk``
      - typical
-     - **0.525 -> 0.368 (-0.157)**
-     - **0.522 -> 0.364 (-0.158)**
-     - **0.526 -> 0.376 (-0.150)**
-     - 0.004 -> 0.012 (+0.008)
+     - 0.368 -> 0.325 (-0.043)
+     - 0.364 -> 0.322 (-0.042)
+     - 0.376 -> 0.328 (-0.048)
+     - 0.012 -> 0.006 (-0.006)
    * - narrow
      - ``apb_clk``
      - fast
-     - **0.343 -> 0.237 (-0.106)**
-     - **0.342 -> 0.234 (-0.108)**
-     - **0.345 -> 0.240 (-0.105)**
-     - 0.003 -> 0.006 (+0.003)
+     - 0.237 -> 0.225 (-0.012)
+     - 0.234 -> 0.224 (-0.010)
+     - 0.240 -> 0.226 (-0.014)
+     - 0.006 -> 0.003 (-0.003)
 
-.. list-table:: Port timing, release 1.3 -> release 1.4 (difference), ns after the edge at the clock pin
+.. list-table:: Port timing, release 1.4 -> release 1.5 (difference), ns after the edge at the clock pin
    :header-rows: 1
 
    * - outline
@@ -907,187 +976,118 @@ with the release 1.4 views.
    * - base
      - ``in_*``
      - latest arrival
-     - **7.451 -> 6.506 (-0.945)**
-     - **7.320 -> 6.354 (-0.966)**
-     - **7.230 -> 6.232 (-0.998)**
+     - **6.506 -> 6.787 (+0.281)**
+     - **6.354 -> 6.481 (+0.127)**
+     - 6.232 -> 6.311 (+0.079)
    * - base
      - ``in_*``
      - earliest arrival
-     - 1.301 -> 1.337 (+0.036)
-     - 0.855 -> 0.848 (-0.007)
-     - 0.594 -> 0.564 (-0.030)
+     - 1.337 -> 1.411 (+0.074)
+     - 0.848 -> 0.884 (+0.036)
+     - 0.564 -> 0.586 (+0.022)
    * - base
      - APB inputs
      - latest arrival
-     - **17.691 -> 17.565 (-0.126)**
-     - 18.499 -> 18.413 (-0.086)
-     - 18.954 -> 18.913 (-0.041)
+     - 17.565 -> 17.663 (+0.098)
+     - 18.413 -> 18.486 (+0.073)
+     - 18.913 -> 18.953 (+0.040)
    * - base
      - APB inputs
      - earliest arrival
-     - 0.214 -> 0.184 (-0.030)
-     - 0.148 -> 0.136 (-0.012)
-     - 0.098 -> 0.099 (+0.001)
+     - 0.184 -> 0.170 (-0.014)
+     - 0.136 -> 0.132 (-0.004)
+     - 0.099 -> 0.097 (-0.002)
    * - base
      - ``out_*``, ``status_*``
      - valid after
-     - **4.253 -> 3.828 (-0.425)**
-     - **2.561 -> 2.321 (-0.240)**
-     - **1.701 -> 1.478 (-0.223)**
+     - **3.828 -> 4.014 (+0.186)**
+     - **2.321 -> 2.438 (+0.117)**
+     - 1.478 -> 1.570 (+0.092)
    * - base
      - ``out_*``, ``status_*``
      - held until
-     - **2.954 -> 2.752 (-0.202)**
-     - **1.846 -> 1.683 (-0.163)**
-     - **1.227 -> 1.084 (-0.143)**
+     - **2.752 -> 2.946 (+0.194)**
+     - **1.683 -> 1.825 (+0.142)**
+     - **1.084 -> 1.190 (+0.106)**
    * - base
      - APB outputs
      - valid after
-     - **3.443 -> 2.902 (-0.541)**
-     - **2.011 -> 1.712 (-0.299)**
-     - **1.220 -> 1.040 (-0.180)**
+     - 2.902 -> 2.920 (+0.018)
+     - 1.712 -> 1.724 (+0.012)
+     - 1.040 -> 1.045 (+0.005)
    * - base
      - APB outputs
      - held until
-     - 1.061 -> 1.046 (-0.015)
-     - 0.652 -> 0.642 (-0.010)
-     - 0.421 -> 0.417 (-0.004)
+     - 1.046 -> 1.012 (-0.034)
+     - 0.642 -> 0.627 (-0.015)
+     - 0.417 -> 0.410 (-0.007)
    * - narrow
      - ``in_*``
      - latest arrival
-     - **6.930 -> 6.228 (-0.702)**
-     - **6.953 -> 6.216 (-0.737)**
-     - **6.946 -> 6.198 (-0.748)**
+     - **6.228 -> 6.473 (+0.245)**
+     - 6.216 -> 6.305 (+0.089)
+     - 6.198 -> 6.213 (+0.015)
    * - narrow
      - ``in_*``
      - earliest arrival
-     - **0.991 -> 1.450 (+0.459)**
-     - **0.642 -> 0.923 (+0.281)**
-     - **0.440 -> 0.622 (+0.182)**
+     - **1.450 -> 1.233 (-0.217)**
+     - **0.923 -> 0.788 (-0.135)**
+     - 0.622 -> 0.540 (-0.082)
    * - narrow
      - APB inputs
      - latest arrival
-     - **16.056 -> 17.458 (+1.402)**
-     - **17.627 -> 18.394 (+0.767)**
-     - **18.473 -> 18.904 (+0.431)**
+     - **17.458 -> 17.908 (+0.450)**
+     - **18.394 -> 18.661 (+0.267)**
+     - **18.904 -> 19.092 (+0.188)**
    * - narrow
      - APB inputs
      - earliest arrival
-     - 0.223 -> 0.202 (-0.021)
-     - 0.170 -> 0.150 (-0.020)
-     - 0.143 -> 0.108 (-0.035)
+     - 0.202 -> 0.110 (-0.092)
+     - 0.150 -> 0.109 (-0.041)
+     - 0.108 -> 0.099 (-0.009)
    * - narrow
      - ``out_*``, ``status_*``
      - valid after
-     - **4.273 -> 3.836 (-0.437)**
-     - **2.593 -> 2.337 (-0.256)**
-     - **1.647 -> 1.485 (-0.162)**
+     - 3.836 -> 3.828 (-0.008)
+     - 2.337 -> 2.323 (-0.014)
+     - 1.485 -> 1.451 (-0.034)
    * - narrow
      - ``out_*``, ``status_*``
      - held until
-     - 2.839 -> 2.887 (+0.048)
-     - 1.752 -> 1.784 (+0.032)
-     - 1.142 -> 1.159 (+0.017)
+     - **2.887 -> 2.515 (-0.372)**
+     - **1.784 -> 1.552 (-0.232)**
+     - **1.159 -> 1.018 (-0.141)**
    * - narrow
      - APB outputs
      - valid after
-     - **3.634 -> 2.856 (-0.778)**
-     - **2.141 -> 1.690 (-0.451)**
-     - **1.298 -> 1.028 (-0.270)**
+     - **2.856 -> 2.632 (-0.224)**
+     - **1.690 -> 1.574 (-0.116)**
+     - 1.028 -> 0.976 (-0.052)
    * - narrow
      - APB outputs
      - held until
-     - **1.727 -> 1.078 (-0.649)**
-     - **1.039 -> 0.663 (-0.376)**
-     - **0.665 -> 0.428 (-0.237)**
+     - **1.078 -> 0.950 (-0.128)**
+     - 0.663 -> 0.598 (-0.065)
+     - 0.428 -> 0.402 (-0.026)
 
 These moves are:
 
-- The ``core_clk`` insertion delay of the base is later at the slow and
-  typical corners, by 0.219 and 0.114 ns at the mean, 0.227 and 0.123 ns at
-  the earliest flip-flop and 0.228 and 0.138 ns at the latest. In the narrow
-  outline it moves by less than 0.04 ns at every corner.
-- The ``apb_clk`` insertion delay of the narrow outline is earlier by 0.256,
-  0.157 and 0.106 ns at the mean at the slow, typical and fast corners, and by
-  as much within 0.02 ns at the earliest and latest flip-flops.
-- The lane inputs' latest arrival is earlier by 0.945, 0.966 and 0.998 ns at
-  the slow, typical and fast corners in the base and by 0.702, 0.737 and
-  0.748 ns in the narrow outline, which tightens the chip's setup at those
-  inputs by as much. Of each, 0.891 ns is the shorter period. At the operating
-  period the base's lane inputs are due 0.054, 0.075 and 0.107 ns earlier than
-  in 1.3, and the narrow outline's 0.189, 0.154 and 0.143 ns later.
-- The base's APB inputs are due 0.126 ns earlier at the slow corner, which
-  tightens the chip's setup there by as much. The narrow outline's are due
-  1.402, 0.767 and 0.431 ns later.
-- The narrow outline's lane inputs have their earliest arrival 0.459, 0.281
-  and 0.182 ns later at the slow, typical and fast corners, which tightens the
-  chip's hold at those inputs by as much.
-- Every output is valid earlier. The lane outputs gain 0.425, 0.240 and
-  0.223 ns at the slow, typical and fast corners in the base and 0.437, 0.256
-  and 0.162 ns in the narrow outline. The APB outputs gain 0.541, 0.299 and
-  0.180 ns in the base and 0.778, 0.451 and 0.270 ns in the narrow outline.
-- The base's lane outputs are held until 0.202, 0.163 and 0.143 ns earlier,
-  and the narrow outline's APB outputs until 0.649, 0.376 and 0.237 ns
-  earlier, which tightens the chip's hold at those outputs by as much.
-
-Power at both clocks
---------------------
-
-.. list-table:: Power in the workload's traffic window (mW)
-   :header-rows: 1
-
-   * - outline
-     - 160.32 MHz, grade window
-     - 140.28 MHz, operating window
-     - release 1.3, 140.28 MHz (r31)
-   * - base
-     - 46.232
-     - 40.981
-     - 41.190
-   * - narrow
-     - 47.272
-     - 41.904
-     - 41.398
-
-The figure at 160.32 MHz is sign-off's, in the grade's window. Its goal is
-release 1.3's figure times the clock ratio 8/7 plus 3% for sizing, which is
-48.49 mW in the base and 48.73 mW in the narrow outline. The figure at
-140.28 MHz comes from sign-off's power check alone on the same layouts, with
-the constraints and the workload at 7.1286 ns and that period's window
-(``make OUTLINE=<outline> power-operating``). All four 1.4 figures are of
-run r35, on the layouts that r36 rebuilt unchanged. At the operating clock the
-base draws 0.5% less than 1.3 and the narrow outline 1.2% more.
-
-Spares
-------
-
-Release 1.4 is a new layout, so no spare cell is used and all 30 islands of
-each outline hold their full set again, 570 spare cells in all.
-``views/<outline>/spares.csv`` lists every one. A metal-only change of 1.4 starts
-from the outline's 1.4 final database, whose fingerprint is committed in
-``views/<outline>/fingerprint.txt``, and is built in ``build/<outline>-metal``
-(``make RELEASE=metal``). These scripts were not run on release 1.4, and their
-tap finder and connect script still hold release 1.3's change.
-
-Standard-cell area
-------------------
-
-.. list-table:: Standard cells without fill and decap at the final stage (um2)
-   :header-rows: 1
-
-   * - outline
-     - release 1.4
-     - budget
-   * - base
-     - 867,828
-     - 927,600
-   * - narrow
-     - 878,355
-     - 918,700
-
-The areas are the floorplan check's, on the final layouts (run r36). The budget is the area at which
-utilization would reach its upper bound, 2 points over the planned 41% and
-47%, and growth past it would need a new plan.
+- The narrow outline's ``apb_clk`` insertion delay is 0.102 ns earlier at the
+  latest flip-flop at the slow corner, and 0.089 ns earlier at the mean. Every
+  other insertion delay moves by less than 0.1 ns.
+- The base's lane outputs are valid 0.186 and 0.117 ns later at the slow and
+  typical corners, which tightens the chip's setup at those outputs by as much.
+- The narrow outline's lane outputs are held until 0.372, 0.232 and 0.141 ns
+  earlier at the slow, typical and fast corners, and its APB outputs until
+  0.128 ns earlier at the slow corner, which tightens the chip's hold at those
+  outputs by as much.
+- The other moves over 0.1 ns give the chip more room. The base's lane inputs
+  are due 0.281 and 0.127 ns later at the slow and typical corners, and its lane
+  outputs are held 0.194, 0.142 and 0.106 ns longer. The narrow outline's lane
+  inputs are due 0.245 ns later at the slow corner and may arrive 0.217 and
+  0.135 ns earlier at the slow and typical corners, its APB inputs are due
+  0.450, 0.267 and 0.188 ns later, and its APB outputs are valid 0.224 and
+  0.116 ns earlier at the slow and typical corners.
 
 Fill
 ====
@@ -1098,9 +1098,9 @@ chip-level fill, on every layer, and we reserve no fill blockage in the block.
 
 Fill adds capacitance to the block's signal wires, which neither sign-off nor
 the views see. The slow-corner views already carry 1.12 times the nominal
-capacitance, and keep +0.443 ns of setup slack at 6.2375 ns in the base and
-+0.436 ns in the narrow outline. We read the views again with 5, 10 and 20% more
-capacitance on every net at the slow and fast corners (r35).
+capacitance, and keep +0.445 ns of setup slack at 6.2375 ns in the base and
++0.360 ns in the narrow outline. We read the views again with 5, 10 and 20% more
+capacitance on every net at the slow and fast corners (r41).
 
 .. list-table:: Setup slack at the slow corner and hold slack at the fast corner, views of each outline
    :header-rows: 1
@@ -1111,40 +1111,40 @@ capacitance on every net at the slow and fast corners (r35).
      - narrow setup (ns)
      - narrow hold (ns)
    * - none
-     - +0.443
-     - +0.094
-     - +0.436
-     - +0.111
+     - +0.445
+     - +0.106
+     - +0.360
+     - +0.091
    * - 5%
-     - +0.407
-     - +0.093
-     - +0.407
-     - +0.112
-   * - 10%
-     - +0.372
-     - +0.093
+     - +0.420
+     - +0.106
      - +0.356
-     - +0.113
-   * - 20%
-     - +0.118
      - +0.093
-     - +0.018
-     - +0.115
+   * - 10%
+     - +0.386
+     - +0.106
+     - +0.352
+     - +0.094
+   * - 20%
+     - +0.173
+     - +0.106
+     - +0.212
+     - +0.094
 
 Hold hardly moves. Setup falls faster with each step, and at 20% the base keeps
-only +0.118 ns and the narrow outline +0.018 ns. The flow repaired setup on the
-routed databases of release 1.4 to a margin of 0.25 ns against 1.232 times the
-nominal capacitance, which is the 10% line. We allow fill to add at most 10% to
-the capacitance of any of the block's signal nets, which leaves +0.372 ns in the
-base and +0.356 ns in the narrow outline. The chip must show this bound for its
+only +0.173 ns and the narrow outline +0.212 ns. The flow repairs setup on the
+routed database to a margin of 0.25 ns against 1.232 times the nominal
+capacitance, which is the 10% line. We allow fill to add at most 10% to the
+capacitance of any of the block's signal nets, which leaves +0.386 ns in the
+base and +0.352 ns in the narrow outline. The chip must show this bound for its
 fill, for example by keeping fill apart from signal wires as its fill rules
 allow.
 
 Not checked
 ===========
 
-The sign-off figures of release 1.4 in these notes are its slack at 6.2375 ns
-(run r34), its power and its static drop. Sign-off does not check:
+The sign-off figures in these notes are the slack at 6.2375 ns, the power and
+the static drop of run r41, and the power of run r42. Sign-off does not check:
 
 - the density rules, since no metal or Activ fill is drawn,
 - the inside of the SRAMs, which are black boxes to DRC and LVS,
@@ -1157,7 +1157,7 @@ The sign-off figures of release 1.4 in these notes are its slack at 6.2375 ns
   build by the rebuilt check, and the LEF's keep-out by ``checks/lef_keepout``.
 
 The figures of the clock, port and fill sections come from the views and the
-flow's extraction (run r35), not from sign-off's.
+flow's extraction (r41), not from sign-off's.
 
 Generated tables
 ================

@@ -451,10 +451,11 @@ because synthesis warned that an indexed read could pass the end of the 240
 bits.
 
 The SRAM clock pins are hung 0.6 ns ahead of the mean flip-flop arrival at the
-slow corner. Once the tree is sized and balanced they come out 0.69 to 0.80 ns
+slow corner. Once the tree is sized and balanced they come out 0.51 to 0.81 ns
 ahead in the flow's report of late arrivals with the 5% derate (base outline,
-run r34), and 0.84 to 0.93 ns between the mean arrivals of the views (r35). The lead is
-derived under Speed grade from the read side, the write side and the DIN hold.
+run r41), and 0.67 to 0.95 ns between the mean arrivals of the views (r41). The
+lead is derived under Speed grade from the read side, the write side and the DIN
+hold, and every one of these leads lies inside its bounds.
 
 The tree builder balances the gated branches against the free ones only
 coarsely, and its buffers are larger than their loads need. The clock tree
