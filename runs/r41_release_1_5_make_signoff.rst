@@ -103,3 +103,15 @@ Sign-off's power check alone (``make power-operating``, ``power-fast-operating``
    * - fast corner, 6.2375 ns
      - 56.303 mW
      - 56.694 mW
+
+``make current-density-operating`` then scaled the currents of r41's drop runs by these powers
+over the drop runs' own (46.233 and 46.609 mW):
+
+::
+
+    worst base-operating: ratio 0.2845 on Metal1 of VDD at (1444.320, 1632.960)-(1448.450, 1632.960) (margin x3.51)
+    worst base-fast-operating: ratio 0.3465 on Metal1 of VDD at (1444.320, 1632.960)-(1448.450, 1632.960) (margin x2.89)
+    worst narrow-operating: ratio 0.2422 on Metal1 of VDD at (1014.830, 151.200)-(1014.850, 151.200) (margin x4.13)
+    worst narrow-fast-operating: ratio 0.2946 on Metal1 of VDD at (1014.830, 151.200)-(1014.850, 151.200) (margin x3.39)
+
+All four passed. ``signoff run --release`` was not run for release 1.5.
