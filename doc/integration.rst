@@ -842,9 +842,10 @@ on it at the same edge. The interface document (Resets during APB transfers)
 gives every outcome. Those that differ from release 1.4 are:
 
 - An access that waits with ``apb_pready`` low when the core reset asserts ends
-  at the second ``apb_clk`` rising edge after ``core_rst_n`` falls (the third if
-  the sampling flip-flop goes metastable), with PSLVERR, or with OKAY if its
-  acknowledge was seen at an earlier edge.
+  with PSLVERR at the second ``apb_clk`` rising edge after ``core_rst_n`` falls
+  (the third if the sampling flip-flop goes metastable), or with OKAY at an
+  earlier edge, the first (or the second if that flip-flop goes metastable), if
+  its acknowledge is seen there.
 - An access whose setup phase is sampled at one of the first four ``apb_clk``
   rising edges after ``core_rst_n`` rises may end with PSLVERR and no effect, or
   with OKAY.

@@ -39,7 +39,9 @@ sample has a whole ``apb_clk`` period to settle.
    * - access waiting with ``apb_pready`` low when the core reset asserts
      - PSLVERR within two ``apb_clk`` cycles, or a split state machine
      - PSLVERR at the second ``apb_clk`` rising edge after ``core_rst_n`` falls (the third with a
-       metastable sample), the request low before the core leaves reset, no effect, no hang
+       metastable sample), or OKAY at an earlier edge, the first (or the second with a metastable
+       sample), if its acknowledge is seen there; the request low before the core leaves reset,
+       no effect, no hang
    * - access after ``core_rst_n`` rises that may still end with PSLVERR
      - setup phase in the first three ``apb_clk`` edges
      - setup phase in the first four ``apb_clk`` edges

@@ -294,7 +294,7 @@ module apb_reset_split_tb;
       split_reset(setup_edge + split * APB_PERIOD, groups, seen);
     join
 
-    // A waiting access ends at the second apb_clk edge after the reset asserts, or at the third
+    // A waiting access ends by the second apb_clk edge after the reset asserts, or by the third
     // where core_ready took the shadow's value.
     if (!response.ended)
       note("no response");
